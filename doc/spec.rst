@@ -45,7 +45,7 @@ of payload beat ``k div 128``.
 
 A slice is, in this order: one slice header beat, then the payload beats, grouped in runs of at
 most 64 and each run preceded by one dealing beat. The last beat of the slice carries ``tlast``,
-and no other beat of it does.
+and no other beat of it does. A slice whose lengths are all zero is its header beat alone.
 
 Slice header
 ------------
@@ -74,8 +74,15 @@ Dealing beats
 A dealing beat gives the lane of each of the up to 64 payload beats that follow it, in
 ``tdata[2j+1:2j]`` for the ``j``-th one. The number of payload beats is the sum of the lane
 lengths. The last run holds the remainder, and the unused entries of its dealing beat are ignored.
+Each entry is checked when its payload beat is dealt.
+
 The encoder orders the payload beats by the lane-local bin count at which each is first needed, so
-the order of arrival follows consumption even when the lanes' bit costs differ.
+the order of arrival follows consumption even when the lanes' bit costs differ. That count is the
+number of bins that the lane has decoded in the slice before the first node at whose start the
+beat's first bit lies less than 96 bits past the read position (the pop rule of the lanes). A
+segment header beat is needed when its segment starts. Beats needed at the same count are ordered by
+lane, and the beats of one lane keep their order. The order is a matter of throughput only, since
+the block decodes any order that the dealing beats describe.
 
 Lane substreams and segments
 ----------------------------
@@ -97,7 +104,8 @@ bits       field
 ========== ======================================================================
 
 A slice holds at most 256 subtrees, so the 8-bit index on the point stream names each subtree of a
-slice once. An encoder with more subtrees starts a new slice.
+slice once. An encoder with more subtrees starts a new slice. The block does not check that the
+indices differ, and it ignores the zero fields of a segment header.
 
 After a subtree is decoded, the lane skips the unread payload beats of its segment, and the next
 beat of its substream is the next segment header.
@@ -118,9 +126,14 @@ bit name             case
 3   length           ``tlast`` on a beat other than the last one of the slice, or missing on it
 4   segment          a segment header whose payload runs past the end of its lane substream,
                      whose root lies outside ``2^S`` on an axis, or whose index is above 255
-5   level            more than 256 nodes on one depth of a subtree
-6   bits             a bit read past the payload of the segment
+5   level            more than 256 nodes on one of the depths ``S+1`` to ``D-1`` of a
+                     subtree, found when the 257th child is made
+6   bits             a bit read past the payload of the segment, the first 9 bits
+                     included
 === ================ ======================================================================
+
+A slice can hold more than one fault. The block reports the causes that it finds before its lanes
+have aborted, so a test slice holds one fault only.
 
 On any stream error every lane aborts: it drops its subtree, its buffered beats and its points
 not yet sent. The dispatcher discards input beats through the next ``tlast`` (it has already done
@@ -131,7 +144,8 @@ the attribute decoder knows the slice failed from the null closing beat and from
 
 After a core reset or a stream error the dispatcher takes a beat as a slice header only if it
 carries the marker. A beat without it is counted as discarded, raises the marker error once, and
-the dispatcher discards beats through the next ``tlast``.
+the dispatcher discards beats through the next ``tlast``. These beats count as one failed slice,
+which the point stream closes with its null beat and ``SLICES`` counts, as for any other error.
 
 Arithmetic decoding
 ===================
@@ -149,10 +163,10 @@ its range table and state transitions), with a 9-bit range and a 9-bit offset.
 - Renormalization doubles the range and shifts the next payload bit into the offset until the
   range is at least 256. A bin consumes at most 6 bits.
 
-The encoder in the model ends each codeword by setting its range to 2, renormalizing and putting
-its low register's top bit and then two more bits with the last one set, which is the flush of the
-H.264 encoder without its terminating bin. The decoder thus reads exactly as many bits as the
-encoder wrote.
+The encoder in the model ends each codeword by setting its range to 2, renormalizing, and putting
+bit 9 of its 10-bit low register, then bit 8 and a one. This is the flush of the H.264 encoder
+without its terminating bin. The decoder thus reads exactly as many bits as the encoder wrote, and
+the encoder gives each segment the fewest payload beats that hold them.
 
 Context model
 =============
@@ -163,7 +177,8 @@ Every lane has 256 contexts, each a 6-bit state ``s`` and an MPS bit ``m``. All 
 For a node at depth ``d`` the six face neighbors at the same depth are read from the occupancy
 map: ``n[0]`` at ``x-1``, ``n[1]`` at ``x+1``, ``n[2]`` at ``y-1``, ``n[3]`` at ``y+1``, ``n[4]``
 at ``z-1`` and ``n[5]`` at ``z+1``. A neighbor with a coordinate outside ``0`` to ``2^d - 1`` is
-unoccupied.
+unoccupied. Any other neighbor is read from the map, also where it lies outside the subtree, and
+may then show an aliased word of the subtree.
 
 For bin ``i`` of the node, the context index is ``{i[2:0], count[1:0], agree[1:0], prior}``:
 
@@ -176,7 +191,13 @@ For bin ``i`` of the node, the context index is ``{i[2:0], count[1:0], agree[1:0
 - ``prior`` is 1 when an earlier bin of the same node decoded as 1.
 
 Eight bins are decoded for every node, one for each child in the order of ``i``. A node whose
-byte decodes as zero has no children and is not an error.
+byte decodes as zero has no children and is not an error. A depth with no nodes ends the subtree.
+
+For example, a node with ``n = {0, 1, 0, 0, 1, 1}`` has a planar context on x, with the plus
+neighbor occupied. The y axis has no occupied neighbor and the z axis has two, so neither of them
+has a planar context. Bin 3 (``i = 011``) counts ``n[1]``, ``n[3]`` and ``n[4]``, so
+``count`` is 2, agrees on x only, so ``agree`` is 1, and with bin 0 set its index is
+``{011, 10, 01, 1} = 0x73``.
 
 Occupancy map
 =============
@@ -194,7 +215,8 @@ A word read with its flag clear reads as zero.
   ``d+1`` are written into the other half, which was cleared when depth ``d`` began.
 - Children are written one block at a time. All children in one block are consecutive in Morton
   order, so their bits are gathered and written as one whole word, which replaces whatever the
-  address held (last writer wins where blocks alias).
+  address held (last writer wins where blocks alias). A read then returns the bit at the cell's
+  position in that word, whichever block wrote it.
 - Points at depth ``D`` are not written into the map.
 
 Lane operation

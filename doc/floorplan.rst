@@ -1,0 +1,114 @@
+=========================
+Floorplan, clocks and budgets
+=========================
+
+This part of the plan places the block, builds its clocks and power, and derives the sizes and margins that the
+flow works to. Figures marked as estimates rest on the SRAM's typical-only timing view.
+
+Outline
+=======
+
+The die is an L inside a 210 x 210 um box, with a 95 x 95 um notch at the northeast corner. The attribute
+decoder's SRAM block sits in the notch. The L holds 210 x 210 - 95 x 95 = 35,075 um2.
+
+The outline is sized for 54% utilization over the core. The plan's cell area is about 10,000 um2 after the
+clock tree and repair, and the twelve SRAMs take 12 x 16.72 x 42.0 = 8,427 um2, so the core needs about
+(10,000 + 8,427) / 0.54 = 34,100 um2. The outline is fixed at RTL freeze from the cell area of the first routed
+database, taps included.
+
+The L divides into a 115 x 115 um corner square at the southwest, a north arm (x 0 to 115, y 115 to 210) and an
+east arm (x 115 to 210, y 0 to 115).
+
+Macros
+======
+
+Each lane owns three ``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on the west edge on M4). They stand in
+a row at the far end of the lane's arm against the die edge, unrotated. Orientations R0 and MY alternate, so two
+pin edges face one 3 um channel, and a lane's row is 3 x 16.72 + 2 x 3 = 56.2 um wide. The two lanes of the north
+arm need 112.3 um of its 115 um.
+
+======= ====================================== ================================
+lane    arm                                    macro row
+======= ====================================== ================================
+0       north arm, west half                   against the north edge
+1       north arm, east half, next to notch    against the north edge
+2       east arm, north half, next to notch    against the east edge
+3       east arm, south half                   against the east edge
+======= ====================================== ================================
+
+The SRAM signals leave over the macros on M5 to M7.
+
+Logic regions
+=============
+
+Each lane's logic fills its arm toward the corner square and about 1,400 um2 of the square beside its arm, with
+the bin decoder nearest the corner. The square is divided by area rather than by quarter. Lanes 1 and 2 share its
+northeast quarter with the point merge at the notch's inner corner. The dispatcher sits against its west edge
+beside the bitstream pins, and the register file, bridge and reset synchronizers against its south edge.
+
+Every interface between a lane and the dispatcher or the merge is registered at both ends. A crossing of up to
+200 um then carries only wire and repeaters, about 250 ps at the slow corner.
+
+Pins
+====
+
+================================== ======================================================
+interface                          edge
+================================== ======================================================
+bitstream ``s_axis_*``             west edge
+points ``m_axis_*``                both inner edges of the notch, near its inner corner
+register port ``reg_*``            south edge
+``clk``, ``rst_n``, ``reg_clk``,   south edge, ``clk`` at its middle
+``reg_rst_n``, scan and test pins
+================================== ======================================================
+
+Clocks
+======
+
+``clk`` enters at the middle of the south edge. It is built as an inverter tree from a root near the centre of
+the corner square, with one trunk to each lane's clock gate. The SRAM clock pins hang on the register tree, not on
+a separate macro tree, so they are clocked with their flops. The port registers on the west edge, the notch and
+the south edge must arrive within the port skew limit of their mean.
+
+Each lane's decode logic runs on the output of its ``ogd_clock_gate``. The gate is forced open by ``scan_en`` or
+``test_mode``. ``reg_clk`` clocks only the port side of the register bridge.
+
+Power
+=====
+
+Standard-cell rails on M1 and M2 are strapped through M5 and M6 to a mesh on M8 and M9, which carries the power
+from the bumps. The SRAM supply pins on M4 are reached by M5 straps over each macro. Signals route on M1 to M7.
+
+The static drop limit is 2% of the supply on each rail. The plan's power is about 30 mW of logic at the typical
+corner and 36 mW of SRAM (3 mW for each macro).
+
+Timing budgets
+==============
+
+================================ =====================================================================
+path                             budget at SS, 1,300 ps cycle
+================================ =====================================================================
+bin loop                         1,300 ps less 40 ps uncertainty and 5% derate leaves about 1,195 ps. The
+                                 loop holds about 750 ps of logic (quantizer select, subtraction, offset
+                                 compare, candidate select, renormalization) plus the flop overhead.
+map read                         SRAM clock-to-output 218 ps in the typical view, 240 ps with its 10%
+                                 derate, then wire and a 64-to-1 select per neighbor into a register.
+lane to centre                   up to 200 um of buffered wire between registers, about 250 ps.
+bitstream input                  45% of the cycle outside, so 715 ps inside to the first register.
+point output                     40% outside, so 780 ps inside from the last register.
+register port                    50% of the 10 ns ``reg_clk`` each way.
+================================ =====================================================================
+
+The flow repairs with a 50 ps setup margin at 1.30 ns, so the signed-off database sits near 1.25 ns for the
+timing ECO. SLVT cells are held to 28% at 1.30 ns, leaving the ECO 4 points under the 32% cap.
+
+Throughput
+==========
+
+Each lane decodes one bin a cycle, so a node takes 8 cycles and four lanes give 0.5 node a cycle. Depth swaps,
+subtree starts, the slice header and dealing beats and the slice drain cost a few percent, and the sustained
+workload must still reach 450 nodes per 1,000 cycles.
+
+At the last depth a lane gives k/8 points a cycle for k children per node, so four lanes give k/2 against the
+port's two points a beat. The surface-like workload has about 3 children per last-level node and fills 75% of the
+port. Content above 4 children per last-level node is limited by the point port.
