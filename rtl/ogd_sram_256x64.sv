@@ -1,0 +1,22 @@
+// Single-port 256x64 SRAM macro of the kit
+
+module ogd_sram_256x64 (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // Read data is valid only in the cycle after the read, so users capture it then.
+  fakeram_256x64 u_ram (
+    .clk    (clk),
+    .ce_in  (ce),
+    .we_in  (we),
+    .addr_in(addr),
+    .wd_in  (wdata),
+    .rd_out (rdata)
+  );
+
+endmodule

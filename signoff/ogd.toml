@@ -1,0 +1,59 @@
+# Sign-off of ogd, flat, at 1.30 ns
+include = "signoff/ogd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ogd/1_synth.v"
+odb = "build/ogd/final.odb"
+gds = "build/ogd/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan flops and chains are added by the flow after synthesis.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops and the chains are stitched in the layout, so only functional mode is compared"
+
+# Crossings between clk and reg_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "both resets are outside pins, asserted asynchronously and released through a reset synchronizer in each clock that they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request"]
+reason = "request level of the four-phase register handshake into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge"]
+reason = "acknowledge level of the four-phase register handshake back into reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.write_pin", "u_reg_bridge.word_pin", "u_reg_bridge.write_data_pin"]
+reason = "access fields are frozen while the request is out and the core captures them only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_data"]
+reason = "read data is written before the acknowledge rises and held until the request falls, and the port captures it after the acknowledge synchronizer"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are word aligned and the interface ignores the two low address bits"
