@@ -10,8 +10,10 @@ from ogd_encoder import (
     deal_order,
     encode_subtree,
     junk_beats,
+    lane_bound,
     lane_stream,
     morton,
+    padded,
     slice_beats,
     subtree_roots,
     truncated,
@@ -27,6 +29,7 @@ from ogd_model import (
     ERROR_SEGMENT,
     LANES,
     LEVEL_LIMIT,
+    RUN_LENGTH,
     decode_stream,
     point_word,
 )
@@ -181,12 +184,15 @@ def workload():
     surface = heightfield(rng, (0, 0, 900), 224, 48, 0, 48)
     points = trim(thinned(rng, surface, 0.92), split, depth)
 
-    # slices of consecutive subtrees
+    # Slices of consecutive subtrees, long enough that the drain at each slice end stays small
     roots = subtree_roots(points, split, depth)
-    slice_count = 4
+    slice_count = 3
     for number in range(slice_count):
         group = roots[number * len(roots) // slice_count:(number + 1) * len(roots) // slice_count]
-        case.good([point for root, members in group for point in members], split, depth)
+        lane_segments = case.good([point for root, members in group for point in members], split, depth)
+        nodes = [sum(segment.nodes for segment in segments) for segments in lane_segments]
+        print(f"workload: slice {number} {len(group)} subtrees, lane nodes {nodes}, "
+              f"bound {lane_bound(lane_segments):.0f} nodes per 1000 cycles")
 
     parents = sum(sizes[-1] for sizes in level_sizes(points, split, depth).values())
     print(f"workload: mean children per last-level node {len(points) / parents:.2f}")
@@ -249,7 +255,58 @@ def mixed():
                 surface = heightfield(rng, origin, side, side // 2, 0, side)
                 points += thinned(rng, surface, 0.6)
         case.good(trim(points, split, depth), split, depth)
+
+    # Segments longer than their codewords, on the first and the last segment of every lane, so that
+    # a skip of unread beats is followed by a segment header or ends the lane substream
+    def spare_beats(segments):
+        lane_segments = assign_lanes(segments)
+        for lane, segments_of_lane in enumerate(lane_segments):
+            segments_of_lane[0] = padded(segments_of_lane[0], 1 + lane % 3)
+            segments_of_lane[-1] = padded(segments_of_lane[-1], 1 + lane % 2)
+        return lane_segments
+
+    depth, split = 8, 5
+    lane_segments = case.good(mixed_content(rng, depth, split, 10), split, depth, spare_beats)
+    print(f"mixed: slice {len(case.slices) - 1} segments per lane {[len(lane) for lane in lane_segments]}")
+
+    # Payload padded to a multiple of 64 beats, so the last dealing beat has all its entries used
+    def full_run(segments):
+        lane_segments = assign_lanes(segments)
+        flat = [segment for segments_of_lane in lane_segments for segment in segments_of_lane]
+        short = -sum(len(segment.beats) + 1 for segment in flat) % RUN_LENGTH
+        for lane, segments_of_lane in enumerate(lane_segments):
+            segments_of_lane[-1] = padded(segments_of_lane[-1], short // LANES + (lane < short % LANES))
+        return lane_segments
+
+    depth, split = 10, 6
+    lane_segments = case.good(mixed_content(rng, depth, split, 6), split, depth, full_run)
+    payload = sum(len(segment.beats) + 1 for segments_of_lane in lane_segments for segment in segments_of_lane)
+    print(f"mixed: slice {len(case.slices) - 1} payload {payload} beats")
+
+    # Lane 2 with a substream of length zero
+    def lane_two_empty(segments):
+        lane_segments = assign_lanes(segments, LANES - 1)
+        return lane_segments[:2] + [[]] + lane_segments[2:]
+
+    depth, split = 8, 4
+    case.good(mixed_content(rng, depth, split, 4), split, depth, lane_two_empty)
     return case
+
+
+def mixed_content(rng, depth, split, count):
+    """Subtrees at distinct random roots, alternately random trees and thinned surfaces."""
+    side = 1 << (depth - split)
+    roots = set()
+    while len(roots) < count:
+        roots.add((rng.randrange(1 << split), rng.randrange(1 << split), rng.randrange(1 << split)))
+    points = []
+    for number, root in enumerate(sorted(roots, key=morton)):
+        if number % 2:
+            points += random_subtree(rng, root, split, depth, 0.3)
+        else:
+            origin = tuple(coordinate * side for coordinate in root)
+            points += thinned(rng, heightfield(rng, origin, side, side // 2, 0, side), 0.6)
+    return trim(points, split, depth)
 
 
 def errors():

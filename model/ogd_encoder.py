@@ -107,6 +107,8 @@ class Segment:
     bins: int
     nodes: int
     bits: int
+    levels: int
+    marks: list
     payload: int = None
     header_root: tuple = None
     header_index: int = None
@@ -145,20 +147,31 @@ def encode_subtree(points, root, index, split, depth, check=True):
         raise AssertionError("codeword length differs from the bits the decoder reads")
 
     beats = pack_beats(encoder.bits)
+    needs = beat_needs(node_marks, result.bins, len(beats))
+    return Segment(index, tuple(root), beats, needs, result.bins, result.nodes, len(encoder.bits), result.levels,
+                   node_marks)
+
+
+def beat_needs(node_marks, bins, count):
+    """Lane-local bin count at which each of count payload beats is first needed."""
 
     # A node is popped once the lane holds POP_BITS unread bits, so that is when a beat is first needed.
     needs = []
-    for beat in range(len(beats)):
+    for beat in range(count):
         first_bit = beat * BEAT_BITS
-        need = next((bins for bins, position in node_marks if position + POP_BITS > first_bit), result.bins)
-        needs.append(need)
-
-    return Segment(index, tuple(root), beats, needs, result.bins, result.nodes, len(encoder.bits))
+        needs.append(next((start for start, position in node_marks if position + POP_BITS > first_bit), bins))
+    return needs
 
 
 def truncated(segment):
     """The segment with its last payload beat dropped, so the decoder reads past its payload."""
     return replace(segment, beats=segment.beats[:-1], needs=segment.needs[:-1])
+
+
+def padded(segment, count):
+    """The segment with count filler beats after its codeword, which the lane skips unread."""
+    beats = segment.beats + [word for word, last in junk_beats(count, seed=segment.index + 1)]
+    return replace(segment, beats=beats, needs=beat_needs(segment.marks, segment.bins, len(beats)))
 
 
 def lane_stream(segments):
@@ -255,12 +268,31 @@ def morton(node):
     return code
 
 
+# Lane cycles: 8 bins a node, and the lane's measured costs of a depth swap and of a subtree start
+NODE_CYCLES = 8
+DEPTH_CYCLES = 9
+SUBTREE_CYCLES = 8
+
+
+def decode_cycles(segment):
+    return NODE_CYCLES * segment.nodes + DEPTH_CYCLES * segment.levels + SUBTREE_CYCLES
+
+
 def assign_lanes(segments, lanes=LANES):
-    """Give each segment to the lane with the fewest bins so far, keeping index order within a lane."""
+    """Give the costliest segment first to the least loaded lane, then keep index order within a lane."""
     lane_segments = [[] for _ in range(lanes)]
     load = [0] * lanes
-    for segment in segments:
+    for segment in sorted(segments, key=lambda segment: (-decode_cycles(segment), segment.index)):
         lane = min(range(lanes), key=lambda candidate: (load[candidate], candidate))
         lane_segments[lane].append(segment)
-        load[lane] += segment.bins
+        load[lane] += decode_cycles(segment)
+    for segments_of_lane in lane_segments:
+        segments_of_lane.sort(key=lambda segment: segment.index)
     return lane_segments
+
+
+def lane_bound(lane_segments):
+    """Nodes per 1,000 cycles if every lane ran at its cycle cost with no stall."""
+    nodes = sum(segment.nodes for segments in lane_segments for segment in segments)
+    busiest = max(sum(decode_cycles(segment) for segment in segments) for segments in lane_segments)
+    return 1000 * nodes / busiest if busiest else 0.0

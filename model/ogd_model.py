@@ -227,6 +227,7 @@ class SubtreeResult:
     nodes: int = 0
     bins: int = 0
     bits: int = 0
+    levels: int = 0
     alias_reads: int = 0
 
 
@@ -242,6 +243,7 @@ def walk_subtree(root, split, depth, decide, result, node_start=None, level_limi
     level = [root]
 
     for level_depth in range(split, depth):
+        result.levels += 1
         occupancy.clear(level_depth + 1)
         last = level_depth + 1 == depth
         children = []

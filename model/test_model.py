@@ -10,10 +10,12 @@ from ogd_encoder import (
     BinEncoder,
     assign_lanes,
     deal_order,
+    decode_cycles,
     encode_subtree,
     junk_beats,
     lane_stream,
     morton,
+    padded,
     slice_beats,
     subtree_roots,
     truncated,
@@ -30,6 +32,7 @@ from ogd_model import (
     NEXT_STATE_LPS,
     OccupancyMap,
     RANGE_LPS,
+    RUN_LENGTH,
     decode_stream,
     point_word,
     table_faults,
@@ -162,6 +165,50 @@ def test_dealing_follows_lane_order_and_need():
         assert [word for dealt, word in order if dealt == lane] == [word for need, word in stream]
 
 
+def test_lane_loads_differ_by_at_most_one_segment():
+    rng = random.Random(17)
+    for trial in range(10):
+        points = random_points(rng, 4, 9, rng.randrange(6, 30), rng.randrange(5, 60))
+        lane_segments, _ = encode_slice(points, 4, 9)
+        loads = [sum(decode_cycles(segment) for segment in segments) for segments in lane_segments]
+        largest = max(decode_cycles(segment) for segments in lane_segments for segment in segments)
+        assert max(loads) - min(loads) <= largest, f"trial {trial}: loads {loads}"
+        for segments in lane_segments:
+            assert [segment.index for segment in segments] == sorted(segment.index for segment in segments)
+
+
+def test_unread_payload_beats_are_skipped():
+    rng = random.Random(19)
+    points = random_points(rng, 3, 7, 10, 20)
+    lane_segments, expected = encode_slice(points, 3, 7)
+    for lane, segments in enumerate(lane_segments):
+        segments[0] = padded(segments[0], 1 + lane)
+        segments[-1] = padded(segments[-1], 2)
+    results = decode_stream(slice_beats(7, 3, lane_segments))
+    assert not results[0].failed and results[0].points == expected
+
+    # every padded codeword ends a whole beat before its payload
+    payload = {segment.index: len(segment.beats) for segments in lane_segments for segment in segments}
+    ends = {segment.index for segments in lane_segments for segment in (segments[0], segments[-1])}
+    for subtree in results[0].subtrees:
+        if subtree.index in ends:
+            assert subtree.bits <= 128 * (payload[subtree.index] - 1), f"subtree {subtree.index}"
+
+
+def test_full_last_run_and_empty_lane():
+    rng = random.Random(23)
+    points = random_points(rng, 3, 7, 6, 20)
+    lane_segments, expected = encode_slice(points, 3, 7, lanes=3)
+    lane_segments.insert(1, [])
+    payload = sum(len(segment.beats) + 1 for segments in lane_segments for segment in segments)
+    lane_segments[0][-1] = padded(lane_segments[0][-1], -payload % RUN_LENGTH)
+    beats = slice_beats(7, 3, lane_segments)
+    assert (len(beats) - 1) % (RUN_LENGTH + 1) == 0
+    results = decode_stream(beats)
+    assert not results[0].failed and results[0].points == expected
+    assert results[0].lengths[1] == 0
+
+
 # occupancy map
 
 def test_map_reads_follow_the_last_block_written():
@@ -189,7 +236,7 @@ def test_map_reads_follow_the_last_block_written():
 
 
 def test_stale_map_words_would_change_the_decode():
-    """A lane that kept map words from its previous subtree fails the subtrees case where D-S is odd."""
+    """A lane that kept map words from its previous subtree fails the first slice of the subtrees case."""
     case = make_cases.subtrees()
     beats = [beat for piece in case.slices for beat in piece.beats]
     expected = decode_stream(beats)
@@ -208,9 +255,12 @@ def test_stale_map_words_would_change_the_decode():
         results = decode_stream(beats)
     finally:
         ogd_model.OccupancyMap = original
-    for good, stale in zip(expected, results):
-        if (good.depth - good.split) % 2:
-            assert stale.failed or stale.points != good.points, f"D={good.depth} S={good.split}"
+
+    # The first slice places a root beside each lane's last inner block with D-S odd. The surface
+    # slices meet a stale word only by chance.
+    good, stale = expected[0], results[0]
+    assert (good.depth - good.split) % 2
+    assert stale.failed or stale.points != good.points
 
 
 # stream errors
