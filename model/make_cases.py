@@ -290,6 +290,17 @@ def mixed():
 
     depth, split = 8, 4
     case.good(mixed_content(rng, depth, split, 4), split, depth, lane_two_empty)
+
+    # Lane 0 with a substream of more than 2048 beats, nearly all of them spare beats that it skips
+    def long_lane(segments):
+        lane_segments = assign_lanes(segments)
+        lane_segments[0][-1] = padded(lane_segments[0][-1], 2100)
+        return lane_segments
+
+    depth, split = 9, 5
+    lane_segments = case.good(mixed_content(rng, depth, split, 6), split, depth, long_lane)
+    print(f"mixed: slice {len(case.slices) - 1} lane lengths "
+          f"{[sum(len(segment.beats) + 1 for segment in segments) for segments in lane_segments]}")
     return case
 
 
@@ -340,39 +351,60 @@ def errors():
         case.fault(broken(header=fields), ERROR_HEADER)
         good()
 
-    # dealing to a lane of length zero, then to a lane whose length is used up
+    # dealing to a lane of length zero
     segments, _ = encode_points(content(), split, depth)
     lane_segments = assign_lanes(segments, 3) + [[]]
     case.fault(slice_beats(depth, split, lane_segments, misdeal=(5, 3)), ERROR_DEALING)
     good()
-    segments, _ = encode_points(content(), split, depth)
-    lane_segments = assign_lanes(segments)
-    payload = sum(len(segment.beats) + 1 for lane in lane_segments for segment in lane)
-    last_lane = lane_of_last_beat(lane_segments)
-    case.fault(slice_beats(depth, split, lane_segments, misdeal=(payload - 1, (last_lane + 1) % LANES)),
-               ERROR_DEALING)
-    good()
 
-    # tlast early and late
+    # Last payload beat dealt to each lane after its length is used up. A spare beat after the codeword
+    # moves where the lane's substream ends in the dealing order.
+    for lane in range(LANES):
+        for spare in (0, 1):
+            while True:
+                segments, _ = encode_points(content(), split, depth)
+                lane_segments = assign_lanes(segments)
+                lane_segments[lane][-1] = padded(lane_segments[lane][-1], spare)
+                if lane_of_last_beat(lane_segments) != lane:
+                    break
+            payload = sum(len(segment.beats) + 1 for segments_of_lane in lane_segments for segment in segments_of_lane)
+            case.fault(slice_beats(depth, split, lane_segments, misdeal=(payload - 1, lane)), ERROR_DEALING)
+            good()
+
+    # tlast early and late, also on the header beat
     beats = broken()
     case.fault(broken(early_last=len(beats) // 2), ERROR_LENGTH)
     good()
     case.fault(broken(late_last=2), ERROR_LENGTH)
     good()
+    case.fault(broken(early_last=0), ERROR_LENGTH)
+    good()
+    case.fault(slice_beats(depth, split, [[] for _ in range(LANES)], late_last=2), ERROR_LENGTH)
+    good()
 
     # segment headers
-    for change in ("payload", "root", "index"):
+    def segment_fault(lane, change):
         segments, _ = encode_points(content(), split, depth)
         lane_segments = assign_lanes(segments)
-        target = lane_segments[1][-1]
-        if change == "payload":
-            target = replace(target, payload=len(target.beats) + 1)
-        elif change == "root":
-            target = replace(target, header_root=(1 << split, 0, 0))
-        else:
-            target = replace(target, header_index=256)
-        lane_segments[1][-1] = target
+        lane_segments[lane][-1] = change(lane_segments[lane][-1])
         case.fault(slice_beats(depth, split, lane_segments), ERROR_SEGMENT)
+        good()
+
+    for lane in range(LANES):
+        for spare in (0, 1):
+            segment_fault(lane, lambda target: replace(padded(target, spare), payload=len(target.beats) + spare + 1))
+    segment_fault(2, lambda target: replace(target, payload=len(target.beats), beats=[], needs=[]))
+    segment_fault(1, lambda target: replace(target, header_root=(1 << split, 0, 0)))
+    segment_fault(1, lambda target: replace(target, header_index=256))
+
+    # root outside the single cell of split depth 0, one axis on each of three lanes
+    for axis in range(3):
+        segments, _ = encode_points(random_subtree(rng, (0, 0, 0), 0, 4, 0.4), 0, 4)
+        root = [0, 0, 0]
+        root[axis] = 1
+        lane_segments = [[] for _ in range(LANES)]
+        lane_segments[axis] = [replace(segments[0], header_root=tuple(root))]
+        case.fault(slice_beats(4, 0, lane_segments), ERROR_SEGMENT)
         good()
 
     # level of 257 nodes
@@ -432,7 +464,69 @@ def subtrees():
             origin = tuple(coordinate * side for coordinate in root)
             points += thinned(rng, heightfield(rng, origin, side, max(side // 2, 2), 0, side), 0.8)
         case.good(trim(points, split, depth), split, depth)
+
+    # Pairs of neighboring subtrees on one lane with D-S even. The writer's children at depth S+1
+    # stay in the map half that the reader's children read next, and a writer child touches a reader
+    # child across a block face. A lane that kept the writer's word past the reader's start would
+    # show it as a neighbor. Each lane's pairs meet in eight words spread over the half.
+    depth, split = 6, 4
+    points = []
+    order = [[] for _ in range(LANES)]
+    roots = set()
+    for lane in range(LANES):
+        for number in range(8):
+            word = (16 * number + 5 + 9 * lane) % 128
+            writer, reader, writer_cell, reader_cell = face_pair(rng, word, (number + lane) % 3, roots)
+            points += two_levels(rng, writer, writer_cell) + two_levels(rng, reader, reader_cell)
+            order[lane] += [writer, reader]
+
+    def pairs(segments):
+        by_root = {segment.root: segment for segment in segments}
+        return [[by_root[root] for root in roots_of_lane] for roots_of_lane in order]
+
+    case.good(points, split, depth, pairs)
     return case
+
+
+def face_pair(rng, word, axis, roots):
+    """Writer and reader roots at depth 4 whose children at depth 5 touch across a block face on the
+    given axis, with the writer's child in the given map word of its half. Returns both roots and
+    both children."""
+    blocks = (word & 7, (word >> 3) & 3, (word >> 5) & 3)
+    periods = (32, 16, 16)
+    while True:
+        writer_cell = [4 * blocks[a] + rng.randrange(4) + periods[a] * rng.randrange(32 // periods[a])
+                       for a in range(3)]
+
+        # The reader lies on the plus side of the writer's word, or on its minus side at the top.
+        if 4 * blocks[axis] + 4 < 32:
+            writer_cell[axis] = 4 * blocks[axis] + 3
+            step = 1
+        else:
+            writer_cell[axis] = 4 * blocks[axis]
+            step = -1
+        reader_cell = list(writer_cell)
+        reader_cell[axis] += step
+        writer = tuple(coordinate >> 1 for coordinate in writer_cell)
+        reader = tuple(coordinate >> 1 for coordinate in reader_cell)
+        if writer not in roots and reader not in roots:
+            roots.update((writer, reader))
+            return writer, reader, tuple(writer_cell), tuple(reader_cell)
+
+
+def two_levels(rng, root, cell):
+    """Points two depths below root, with the child at cell occupied and each other child at even odds."""
+    points = []
+    for child in range(8):
+        node = tuple(2 * root[a] + ((child >> a) & 1) for a in range(3))
+        if node != cell and rng.random() < 0.5:
+            continue
+        byte = 0
+        while byte == 0:
+            byte = rng.randrange(256)
+        points += [tuple(2 * node[a] + ((point >> a) & 1) for a in range(3))
+                   for point in range(8) if (byte >> point) & 1]
+    return points
 
 
 def full_level():

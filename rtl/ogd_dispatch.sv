@@ -196,18 +196,26 @@ module ogd_dispatch #(
     end else if (take) begin
       case (state)
         HEADER: begin
-          if (beat_error) begin
-            state <= beat_last ? HEADER : DISCARD;
+          if (beat_error && beat_last) begin
+            state <= HEADER;
+          end else if (beat_error) begin
+            state <= DISCARD;
           end else if (header_total != 18'd0) begin
             state <= DEALING;
           end
         end
         DEALING: begin
-          state <= beat_error ? HEADER : PAYLOAD;
+          if (beat_error) begin
+            state <= HEADER;
+          end else begin
+            state <= PAYLOAD;
+          end
         end
         PAYLOAD: begin
-          if (beat_error) begin
-            state <= beat_last ? HEADER : DISCARD;
+          if (beat_error && beat_last) begin
+            state <= HEADER;
+          end else if (beat_error) begin
+            state <= DISCARD;
           end else if (slice_final) begin
             state <= HEADER;
           end else if (run_final) begin

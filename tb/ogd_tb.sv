@@ -11,6 +11,9 @@ module ogd_tb;
   localparam longint CYCLE_LIMIT = 3000000;
   localparam logic [31:0] MARKER = 32'h4F47_4431;
 
+  // Empty slices pass every few cycles, so a longer gap shows that CTRL.enable has fallen.
+  localparam int QUIET_CYCLES = 8;
+
   // Negative entries of the expected slice order stand for slices the bench builds itself.
   localparam int FAILED_SLICE = -1;
   localparam int EMPTY_SLICE = -2;
@@ -1155,6 +1158,36 @@ module ogd_tb;
     if (data !== 32'h1)
       fail($sformatf("CTRL read during a core reset returned %h", data));
     reg_expect(ADDR_SCRATCH, 32'h600D_CAFE, "SCRATCH written during a core reset");
+
+    // Write seen to take effect just before a reset must not be carried out again after it. Empty
+    // slices stream until CTRL.enable falls, and the reset follows before the acknowledge can cross.
+    begin
+      longint accepted_before;
+      int quiet;
+      accepted_before = beats_accepted;
+      for (int i = 0; i < 200; i++) begin
+        expected_slices.push_back(EMPTY_SLICE);
+        source_queue.push_back(header_beat(1, 0, lanes));
+      end
+      while (beats_accepted == accepted_before)
+        step();
+      fork
+        reg_write(ADDR_CTRL, 32'h0);
+        begin
+          quiet = 0;
+          while (quiet < QUIET_CYCLES) begin
+            accepted_before = beats_accepted;
+            step();
+            quiet = beats_accepted == accepted_before ? quiet + 1 : 0;
+          end
+          core_reset_assert(0.2 * period_ns);
+          source_flush = 1'b1;
+          expected_slices.delete();
+          core_reset_release(8);
+        end
+      join
+      reg_expect(ADDR_CTRL, 32'h1, "CTRL after a reset that followed its write");
+    end
 
     // Beat offered in the first cycle after a reset
     core_reset_assert(0.6 * period_ns);
