@@ -57,3 +57,15 @@ reason = "read data is written before the acknowledge rises and held until the r
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are word aligned and the interface ignores the two low address bits"
+
+# Port drivers and loads, and the scan ports' budgets in shift
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]

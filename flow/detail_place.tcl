@@ -1,0 +1,84 @@
+# Electrical repair and detailed placement of ogd, with the placed timing at the slow corner
+source [file join [file dirname [info script]] kit.tcl]
+
+read_stage 7_global_place
+read_libraries slow
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use_cells
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# Port buffers, tie cells beside their loads, then slew, capacitance and fanout
+buffer_ports -inputs -outputs
+
+# buffer_ports leaves out inputs under case analysis, so the test pins get their buffers here, at their pins.
+foreach port {scan_en test_mode} {
+  set bounds [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set location [list [microns [$bounds xCenter]] [expr {[microns [$bounds yMax]] + 1}]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -location $location -buffer_name ${port}_buffer
+}
+repair_tie_fanout -separation 0 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
+repair_tie_fanout -separation 0 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
+
+# Repair skips nets held constant by case analysis, so the test pins are released for it and held again after.
+proc repair_electrical {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+repair_electrical
+
+# Legal placement, then repair of what legalization moved
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+repair_electrical
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the cells added since the power grid, and none left open
+global_connect
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+  }
+}
+
+# Reports
+estimate_parasitics -placement
+set report_dir $::env(REPORT_DIR)
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+  > [file join $report_dir place_paths.txt]
+report_checks -path_delay max -format end -group_path_count 200 > [file join $report_dir place_endpoints.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir place_electrical.txt]
+report_worst_slack -max
+report_tns
+report_design_area
+
+# Cell counts and the share of each threshold flavour
+set block [ord::get_db_block]
+set cells 0
+set flavours [dict create]
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cells
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+puts [format "cells: %d, cell area %.0f um2" $cells $cell_area]
+dict for {flavour count} $flavours {
+  puts [format "flavour %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+
+write_stage 8_placed
+write_def [file join $::env(BUILD_DIR) 8_placed.def]
