@@ -119,7 +119,7 @@ early: $(PLACED).odb
 	signoff run signoff/ogd.toml --early $(PLACED).odb
 
 signoff_ci:
-	signoff run signoff/ogd.toml --only lock,design,bench --out build/signoff/ci
+	signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # CI: sign-off of the sources, the flow through placement, the early sign-off of the placed database, own checks
 ci: signoff_ci

@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner for setup and the fast corner for hold,
+in ns. Every slack rests on the SRAM's typical-only view and is an estimate.
+
+===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
+run   commit   stage reached        WNS       TNS    hold    overflow  DRC    area (um2)   record
+===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
+r01   11bbff2  synthesis            .         .      .       .         .      18,629       trial synthesis
+r02   8c15553  bench                .         .      .       .         .      .            throughput
+r03   73e295c  detailed placement   +0.031    0      .       0.10      .      11,240       first placement
+===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
+
+The area of r01 includes the SRAMs (8,256 um2). The area of r03 is the standard-cell area alone.

@@ -52,7 +52,7 @@ which the project needs and does not contain. Only its verdict SIGNOFF PASS coun
 
 ## Commands
 
-The test command is `bash .ci/run`, which runs `make ci`: `signoff run signoff/ogd.toml --only lock,design,bench`,
+The test command is `bash .ci/run`, which runs `make ci`: `signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement, `signoff run --early` on the placed database and the floorplan check.
 
 | command | does |
