@@ -8,16 +8,19 @@ flow works to. Figures marked as estimates rest on the SRAM's typical-only timin
 Outline
 =======
 
-The die is an L inside a 210 x 210 um box, with a 95 x 95 um notch at the northeast corner. The attribute
-decoder's SRAM block sits in the notch. The L holds 210 x 210 - 95 x 95 = 35,075 um2.
+The die is an L inside a square box, with a 95 x 95 um notch at the northeast corner. The attribute decoder's
+SRAM block sits in the notch. The core lies 1.08 um inside the die on every edge.
 
-The outline is sized for 54% utilization over the core. The plan's cell area is about 10,000 um2 after the
-clock tree and repair, and the twelve SRAMs take 12 x 16.72 x 42.0 = 8,427 um2, so the core needs about
-(10,000 + 8,427) / 0.54 = 34,100 um2. The outline is fixed at RTL freeze from the cell area of the first routed
-database, taps included.
+The first cut was a 210 um box, sized for the plan's 10,000 um2 of cells after the clock tree and repair and the
+twelve SRAMs' 12 x 16.72 x 42.0 = 8,427 um2 at 54% utilization. The outline was then fixed at RTL freeze from the
+first routed database. That database holds 11,848 um2 of cells, 95 um2 of taps and 8,427 um2 of SRAM, 20,370 um2
+in all, so a core of 20,370 / 0.54 = 37,722 um2 is needed. For a box of side ``B`` the L core holds
+(B - 2.16)^2 - 95^2 um2, which gives B = 218.4 um. The box is rounded up to 218.7 um, a whole number of rows
+(810 x 0.27 um) and of sites (4,050 x 0.054 um). Its L core holds 37,865 um2, so the routed area of that database
+fills 53.8% of it.
 
-The L divides into a 115 x 115 um corner square at the southwest, a north arm (x 0 to 115, y 115 to 210) and an
-east arm (x 115 to 210, y 0 to 115).
+The L divides into a 123.7 x 123.7 um corner square at the southwest, a north arm above it and an east arm to its
+right, each 123.7 um wide and 95 um deep.
 
 Macros
 ======
@@ -25,7 +28,7 @@ Macros
 Each lane owns three ``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on the west edge on M4). They stand in
 a row at the far end of the lane's arm against the die edge, unrotated. Orientations R0 and MY alternate, so two
 pin edges face one 3 um channel, and a lane's row is 3 x 16.72 + 2 x 3 = 56.2 um wide. The two lanes of the north
-arm need 112.3 um of its 115 um.
+arm need 112.3 um of its 123.7 um.
 
 ======= ====================================== ================================
 lane    arm                                    macro row

@@ -39,5 +39,5 @@ open. In functional mode both must be tied low.
 Physical
 ========
 
-The block is an L in a 210 x 210 um box with a 95 x 95 um notch at the northeast, which the attribute decoder's
+The block is an L in a 218.7 x 218.7 um box with a 95 x 95 um notch at the northeast, which the attribute decoder's
 SRAM block fills. Signals use M1 to M7. The supply mesh is on M8 and M9 and is fed from the chip's bumps.

@@ -38,7 +38,7 @@ SYNTH_BUFFER      = BUFx2_ASAP7_75t_L A Y
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
-DIE_SIZE     = 210
+DIE_SIZE     = 218.7
 NOTCH_SIZE   = 95
 CORE_MARGIN  = 1.08
 SITE         = asap7sc7p5t

@@ -11,6 +11,10 @@ run   commit   stage reached        WNS       TNS    hold    overflow  DRC    ar
 r01   11bbff2  synthesis            .         .      .       .         .      18,629       trial synthesis
 r02   8c15553  bench                .         .      .       .         .      .            throughput
 r03   73e295c  detailed placement   +0.031    0      .       0.10      .      11,240       first placement
+r04   73e295c  GDS, whole sign-off  +0.053    0      -0.010  .         3,195  11,848       first full pass
+r05   this     detailed placement   +0.029    0      .       0.10      .      11,236       freeze outline
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
-The area of r01 includes the SRAMs (8,256 um2). The area of r03 is the standard-cell area alone.
+The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
+DRC count of r04 is the sign-off deck's. Overflow is that of global placement, and the global route log of r04
+did not print one.

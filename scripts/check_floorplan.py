@@ -143,7 +143,7 @@ def check(design, settings, sizes):
     channel = float(settings["MACRO_CHANNEL"])
     halo = float(settings["MACRO_HALO"])
     span = float(settings["POINT_PIN_SPAN"])
-    corner = size - notch
+    corner = round(size - notch, 3)
     core_low, core_high, core_inner = margin, size - margin, corner - margin
 
     # Outline

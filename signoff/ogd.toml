@@ -69,3 +69,16 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# Scan ports in functional mode, held at half a cycle of their chain's clock like the register port
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# The top bit of each 64-bit point word is zero by the point format.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[63]", "m_axis_tdata[127]"]
+reason = "a point is {1'b0, z, y, x}, so bit 63 of each point word is always zero"

@@ -10,24 +10,39 @@ AXI4-Stream. It is one flat block in ASAP7 with twelve 256x64 SRAMs, an L-shaped
 
 ## Status
 
-**Not signed off.** The RTL, testbench, model and the flow through placement are in place, and the bench, coverage
-and mutant checks pass. The first full pass to GDS and a whole sign-off run are in progress, and every miss found
-so far stands in `signoff/pending`. RTL freeze is not declared yet, and the 1.25 ns timing ECO has not started.
+**Not signed off.** A first full pass reached GDS and a whole `signoff run` (r04). Setup at 1.30 ns, the bench,
+gate-level simulation, coverage, mutants, equivalence with the RTL, crossings, routing and LVS pass there. Hold at
+FF, the static IR drop and DRC at the grid's via stacks fail, and each miss stands in `signoff/pending` with its
+figure. The 1.25 ns timing ECO has not started.
+
+RTL freeze is declared at commit `8c15553`, the last commit that changed the RTL. The routed database of r04 holds
+11,848 um2 of cells, 95 um2 of taps and 8,427 um2 of SRAM. At 54% utilization that needs an L core of 37,722 um2,
+so the box of the L grows from 210 um to 218.7 um with the 95 um notch kept (the derivation is in the floorplan
+page). That outline has been placed (51.9% of its core at placement) but not yet routed.
+
+Four lanes are kept. The trial netlist's rule of the cell count nearest 50,000 would pick three lanes (63,621
+cells against 82,264 for four), but three lanes decode at most 375 nodes per 1,000 cycles, below the throughput
+goal of 450 (runs/r01).
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | bench, `8c15553` (runs/r02) |
-| Bench runs | all pass | 12 of 12 | bench, `8c15553` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | mutants, `8c15553` |
-| Coverage | 90% lines and branches | 100% lines, 99.5% branches | coverage, `8c15553` |
-| Core clock at placement, SS | WNS at least -65 ps at 1.30 ns | see runs/r03 | place |
-| Core clock at sign-off | 1.30 ns, then 1.25 ns after ECO | not yet measured | |
-| Utilization | 54% | not yet measured on a routed database | |
-| SLVT share | at most 32% (28% at 1.30 ns) | not yet measured | |
-| Static IR drop | at most 2% per rail | not yet measured | |
-| Cells | about 50,000 planned, 150,000 allowed in the netlist | 82,264 after synthesis | runs/r01 |
+| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | r02, bench at `8c15553` |
+| Bench runs, gate-level runs | all pass | 12 of 12, and all from four starts on the netlist | r04 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r04, and CI at `f37ad70` |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | r04 |
+| Core clock, setup at SS | 1.30 ns | +53 ps slack, routed and extracted | r04 |
+| Core clock after ECO | 1.25 ns | not run | |
+| Hold at SS and FF | no miss | +17 ps at SS, -9.8 ps at FF (12 endpoints) | r04, open |
+| Port skew, clock slew | ASAP7 limits | 21 ps, 28 ps | r04 |
+| Utilization | 54% | 59.6% routed in the 210 um box; 51.9% placed in the 218.7 um box | r04, placement at this commit |
+| SLVT share | at most 32% (28% at 1.30 ns) | 0.04% (28 cells) placed | placement at this commit |
+| Static IR drop | at most 2% per rail | 452% VDD, 128% VSS | r04, open |
+| DRC | no class beyond a stock block's | 3,195 markers at the grid's via stacks | r04, open |
+| Routing, LVS | clean | 0 violations, LVS pass | r04 |
+| Power at TT | (recorded) | 89.8 mW, 61.8 mW of it in the SRAMs | r04 |
+| Cells | 150,000 allowed in the netlist | 70,254 without buffers and ties | r04 |
 
 ## Layout of the repository
 
