@@ -128,6 +128,9 @@ ci: signoff_ci
 	$(MAKE) check_floorplan
 	$(MAKE) test
 
+# Back end: scan chains, clock tree, routing, final views and sign-off
+include flow/backend.mk
+
 FORCE:
 
 clean:

@@ -1,0 +1,77 @@
+# Back end of ogd from the placed design to GDS, and its sign-off
+
+# Scan chains
+SCAN_CHAINS ?= 16
+
+# Clock tree
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+
+# Repair, in ps. The setup margin leaves the database near 1.25 ns for the ECO. Hold at the SRAM data pins
+# loses about 10 ps from global routing to extraction, so repair sees the SRAM clock pins with 10 ps more hold
+# uncertainty than the constraints give.
+SETUP_MARGIN           = 50
+ROUTE_SETUP_MARGIN     = 20
+HOLD_MARGIN            = 5
+SRAM_HOLD_UNCERTAINTY  = 20
+
+# Routing
+ROUTING_ADJUSTMENT = 0.25
+ROUTE_ITERATIONS   = 64
+
+# Final views
+FILL_CELLS = $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+CELL_GDS   = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit ships no layout of the SRAM, so it stays an empty cell in the GDS.
+GDS_EMPTY  = fakeram_.*
+
+export SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN ROUTE_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_UNCERTAINTY
+export ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS CELL_GDS GDS_EMPTY NUM_THREADS
+
+.PHONY: stitch cts global_route detail_route finish route scan_shift signoff
+
+stitch_INPUTS   = $(BUILD_DIR)/8_placed.odb constraints/func.sdc constraints/common.sdc
+stitch_SETTINGS = SCAN_CELL SCAN_CHAINS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
+
+cts_INPUTS   = $(BUILD_DIR)/9_stitched.odb constraints/func.sdc constraints/common.sdc flow/port_skew.tcl
+cts_SETTINGS = DONT_USE CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_UNCERTAINTY MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
+
+global_route_INPUTS   = $(BUILD_DIR)/10_cts.odb constraints/func.sdc constraints/common.sdc
+global_route_SETTINGS = DONT_USE ROUTE_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_UNCERTAINTY ROUTING_ADJUSTMENT \
+	MIN_ROUTING_LAYER \
+	MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
+
+detail_route_INPUTS   = $(BUILD_DIR)/11_global_route.odb
+detail_route_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+finish_INPUTS   = $(BUILD_DIR)/12_routed.odb constraints/func.sdc constraints/common.sdc flow/port_skew.tcl \
+	flow/stream.py
+finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
+
+$(eval $(call openroad_stage,stitch,9_stitched))
+$(eval $(call openroad_stage,cts,10_cts))
+$(eval $(call openroad_stage,global_route,11_global_route))
+$(eval $(call openroad_stage,detail_route,12_routed))
+$(eval $(call openroad_stage,finish,final))
+
+route: detail_route
+
+# The finish stage writes the views beside its database.
+FINAL_VIEWS = $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+
+$(FINAL_VIEWS): $(BUILD_DIR)/final.odb
+	@test -s $@
+
+# Scan shift through every chain of the final netlist
+scan_shift: $(BUILD_DIR)/final.v
+	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final.v --chains $(REPORT_DIR)/scan_chains.txt \
+		--work $(BUILD_DIR)/scan_shift
+
+# Sign-off of the final layout, then our own checks. Every check runs, and any failure fails the target.
+signoff: $(FINAL_VIEWS)
+	status=0; \
+	signoff run signoff/ogd.toml --out build/signoff/ogd || status=1; \
+	$(MAKE) scan_shift || status=1; \
+	$(MAKE) check_floorplan || status=1; \
+	exit $$status

@@ -1,0 +1,67 @@
+# Port registers against the mean arrival of their clock at each corner. The limit is the specification's port
+# skew, which sign-off measures in the same way.
+
+# Registers reached from a port through at most ten cells, forward from an input or back from an output
+proc port_registers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(s_axis_|m_axis_|reg_(req|we|addr|wdata|ack|rdata))} $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    set nets [list [$bterm getNet]]
+    for {set depth 0} {$depth < 10 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$output ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isSequential]} {
+            dict set found [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL" &&
+                ($output ? [$other isInputSignal] : [$other isOutputSignal])} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $found]
+}
+
+proc report_port_skew {} {
+  set registers {}
+  foreach name [port_registers] {
+    dict set registers [string map {\\ {}} $name] 1
+  }
+  foreach clock {clk reg_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    dict for {corner mean} $means {
+      set worst 0
+      set worst_name ""
+      set count 0
+      dict for {pin corners} $pins {
+        set inst [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]
+        if {![dict exists $registers $inst] || ![dict exists $corners $corner]} {
+          continue
+        }
+        incr count
+        set off [expr {abs([dict get $corners $corner] - $mean)}]
+        if {$off > $worst} {
+          set worst $off
+          set worst_name $inst
+        }
+      }
+      puts [format "port skew %s %s: %d registers, mean %.1f ps, worst %.1f ps at %s" $clock $corner $count \
+        [expr {$mean * 1e12}] [expr {$worst * 1e12}] $worst_name]
+    }
+  }
+}
