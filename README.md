@@ -41,6 +41,8 @@ goal of 450 (runs/r01).
 | Static IR drop | at most 2% per rail | 452% VDD, 128% VSS | r04, open |
 | DRC | no class beyond a stock block's | 3,195 markers at the grid's via stacks | r04, open |
 | Routing, LVS | clean | 0 violations, LVS pass | r04 |
+| Scan shift, own check | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) pass | r04 netlist, `scripts/scan_shift_sim.py` at `eab1574` |
+| Four-state reset, own check | no unknown control output | pass | `scripts/fourstate_sim.py` at `8c15553` |
 | Power at TT | (recorded) | 89.8 mW, 61.8 mW of it in the SRAMs | r04 |
 | Cells | 150,000 allowed in the netlist | 70,254 without buffers and ties | r04 |
 
@@ -77,5 +79,6 @@ the flow through placement, `signoff run --early` on the placed database and the
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/test_model.py` | tests of the model |
 | `python3 scripts/fourstate_sim.py` | four-state reset check in Icarus |
+| `make scan_shift` | scan shift simulation through every chain of the final netlist |
 
 `build/` is a link to a folder outside the checkout, made by hand, so that every run starts empty.
