@@ -12,7 +12,8 @@ r01   11bbff2  synthesis            .         .      .       .         .      18
 r02   8c15553  bench                .         .      .       .         .      .            throughput
 r03   73e295c  detailed placement   +0.031    0      .       0.10      .      11,240       first placement
 r04   73e295c  GDS, whole sign-off  +0.053    0      -0.010  .         3,195  11,848       first full pass
-r05   this     detailed placement   +0.029    0      .       0.10      .      11,236       freeze outline
+r05   4433ba4  detailed placement   +0.029    0      .       0.10      .      11,236       freeze outline
+r06   eab1574  GDS, whole sign-off  +0.041    0      +0.002  .         3,479  11,777       make-built back end
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The

@@ -111,6 +111,7 @@ module ogd_tb;
   // Failures
   int failures = 0;
   bit checks_on = 1'b0;
+  bit reset_acted = 1'b0;
   bit reg_checks_on = 1'b0;
 
   function automatic void fail(string message);
@@ -550,6 +551,7 @@ module ogd_tb;
 
     // Three cycles after rst_n falls the open packet is gone.
     if (checks_on && core_reset_samples >= 4) begin
+      reset_acted = 1'b1;
       if (m_axis_tvalid !== 1'b0)
         fail("m_axis_tvalid high three cycles after rst_n fell");
       if (packet_open)
@@ -570,7 +572,8 @@ module ogd_tb;
     previous_tuser = m_axis_tuser;
     previous_tlast = m_axis_tlast;
 
-    if (checks_on && core_reset_samples < 4 && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    // Beats before the first reset has acted come from the power-up state, which the specification leaves open.
+    if (reset_acted && core_reset_samples < 4 && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       progress_cycle = cycle;
       check_beat();
     end

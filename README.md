@@ -10,10 +10,11 @@ AXI4-Stream. It is one flat block in ASAP7 with twelve 256x64 SRAMs, an L-shaped
 
 ## Status
 
-**Not signed off.** A first full pass reached GDS and a whole `signoff run` (r04). Setup at 1.30 ns, the bench,
-gate-level simulation, coverage, mutants, equivalence with the RTL, crossings, routing and LVS pass there. Hold at
-FF, the static IR drop and DRC at the grid's via stacks fail, and each miss stands in `signoff/pending` with its
-figure. The 1.25 ns timing ECO has not started.
+**Not signed off.** A first full pass reached GDS and a whole `signoff run` (r04), and a later whole run on the
+back end built by `make` (r06) meets setup and hold at 1.30 ns in every mode and corner. The bench, coverage,
+mutants, equivalence with the RTL, crossings, routing and LVS pass there, and gate-level simulation passes on the
+r06 netlists since the bench fix recorded in r06. The static IR drop and DRC at the grid's via stacks fail, and
+each miss stands in `signoff/pending` with its figure. The 1.25 ns timing ECO has not started.
 
 RTL freeze is declared at commit `8c15553`, the last commit that changed the RTL. The routed database of r04 holds
 11,848 um2 of cells, 95 um2 of taps and 8,427 um2 of SRAM. At 54% utilization that needs an L core of 37,722 um2,
@@ -32,9 +33,9 @@ goal of 450 (runs/r01).
 | Bench runs, gate-level runs | all pass | 12 of 12, and all from four starts on the netlist | r04 |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r04, and CI at `f37ad70` |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | r04 |
-| Core clock, setup at SS | 1.30 ns | +53 ps slack, routed and extracted | r04 |
+| Core clock, setup at SS | 1.30 ns | +41 ps slack, routed and extracted (+53 ps in r04) | r06 |
 | Core clock after ECO | 1.25 ns | not run | |
-| Hold at SS and FF | no miss | +17 ps at SS, -9.8 ps at FF (12 endpoints) | r04, open |
+| Hold at SS and FF | no miss | +1.9 ps at FF, all corners pass | r06 |
 | Port skew, clock slew | ASAP7 limits | 21 ps, 28 ps | r04 |
 | Utilization | 54% | 59.6% routed in the 210 um box; 51.9% placed in the 218.7 um box | r04, placement at this commit |
 | SLVT share | at most 32% (28% at 1.30 ns) | 0.04% (28 cells) placed | placement at this commit |
