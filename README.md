@@ -36,11 +36,11 @@ goal of 450 (runs/r01).
 | Core clock, setup at SS | 1.30 ns | +41 ps slack, routed and extracted (+53 ps in r04) | r06 |
 | Core clock after ECO | 1.25 ns | not run | |
 | Hold at SS and FF | no miss | +1.9 ps at FF, all corners pass | r06 |
-| Port skew, clock slew | ASAP7 limits | 21 ps, 28 ps | r04 |
-| Utilization | 54% | 59.6% routed in the 210 um box; 51.9% placed in the 218.7 um box | r04, placement at this commit |
-| SLVT share | at most 32% (28% at 1.30 ns) | 0.04% (28 cells) placed | placement at this commit |
-| Static IR drop | at most 2% per rail | 452% VDD, 128% VSS | r04, open |
-| DRC | no class beyond a stock block's | 3,195 markers at the grid's via stacks | r04, open |
+| Port skew, clock slew | ASAP7 limits | 18 ps, 21 ps | r06 |
+| Utilization | 54% | 59.6% routed in the 210 um box; 51.9% placed in the 218.7 um box | r04 at `73e295c`, r05 at `4433ba4` |
+| SLVT share | at most 32% (28% at 1.30 ns) | 0.04% (28 cells) placed, 0.1% routed | r05 at `4433ba4`, r06 |
+| Static IR drop | at most 2% per rail | 453% VDD, 128% VSS | r06, open |
+| DRC | no class beyond a stock block's | 3,479 markers at the grid's via stacks | r06, open |
 | Routing, LVS | clean | 0 violations, LVS pass | r04 |
 | Scan shift, own check | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) pass | r04 netlist, `scripts/scan_shift_sim.py` at `eab1574` |
 | Four-state reset, own check | no unknown control output | pass | `scripts/fourstate_sim.py` at `8c15553` |
