@@ -3,12 +3,7 @@ source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
 
 read_stage 9_stitched
-read_libraries {slow fast}
-read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use_cells
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+open_timing {slow fast}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 

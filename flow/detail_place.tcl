@@ -2,12 +2,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 read_stage 7_global_place
-read_libraries slow
-read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use_cells
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+open_timing slow
 estimate_parasitics -placement
 
 # Port buffers, tie cells beside their loads, then slew, capacitance and fanout
@@ -60,25 +55,7 @@ report_tns
 report_design_area
 
 # Cell counts and the share of each threshold flavour
-set block [ord::get_db_block]
-set cells 0
-set flavours [dict create]
-set cell_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
-    dict incr flavours $flavour
-  }
-}
-puts [format "cells: %d, cell area %.0f um2" $cells $cell_area]
-dict for {flavour count} $flavours {
-  puts [format "flavour %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
-}
+report_flavours
 
 write_stage 8_placed
 write_def [file join $::env(BUILD_DIR) 8_placed.def]

@@ -80,24 +80,7 @@ report_port_skew
 report_design_area
 
 # Cells without fill and taps, and the share of each threshold flavour
-set cells 0
-set cell_area 0
-set flavours [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] in $physical_only} {
-    continue
-  }
-  incr cells
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
-    dict incr flavours $flavour
-  }
-}
-puts [format "cells: %d, cell area %.0f um2" $cells $cell_area]
-dict for {flavour count} $flavours {
-  puts [format "flavour %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
-}
+report_flavours $physical_only
 
 # Supply drop
 # The platform gives M8 and M9 no resistance, which stops the drop analysis. The values are those of the kit's

@@ -2,13 +2,8 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 read_stage 10_cts
-read_libraries {slow fast}
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use_cells
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+open_timing {slow fast}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
 # Route, stopping on overflow

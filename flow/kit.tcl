@@ -25,6 +25,38 @@ proc set_dont_use_cells {} {
   }
 }
 
+# Liberty, constraints, wire model and layers for a timing session on a stage's database
+proc open_timing {corners} {
+  read_libraries $corners
+  read_sdc constraints/func.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use_cells
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Cell count, cell area and the share of each threshold flavour, leaving out macros and the masters listed
+proc report_flavours {{skipped {}}} {
+  set cells 0
+  set cell_area 0
+  set flavours [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in $skipped} {
+      continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+  }
+  puts [format "cells: %d, cell area %.0f um2" $cells $cell_area]
+  dict for {flavour count} $flavours {
+    puts [format "flavour %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
+}
+
 proc microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -2,12 +2,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 
 read_stage 8_placed
-read_libraries slow
-read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use_cells
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+open_timing slow
 set block [ord::get_db_block]
 set db [ord::get_db]
 
