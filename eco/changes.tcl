@@ -23,9 +23,10 @@ proc read_start {path} {
   return $start
 }
 
-# Kinds are exclusive: a resized cell that also moved counts as resized only.
+# Kinds are exclusive: a resized cell that also moved counts as resized only, and a cell that changed only its
+# threshold flavour counts as swapped.
 proc cell_changes {start skipped} {
-  set changes [dict create added {} removed {} resized {} moved {}]
+  set changes [dict create added {} removed {} resized {} swapped {} moved {}]
   set present [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
@@ -40,7 +41,11 @@ proc cell_changes {start skipped} {
     }
     lassign [dict get $start $name] old_master x y orient
     if {$master ne $old_master} {
-      dict lappend changes resized $name
+      if {[flavourless $master] eq [flavourless $old_master]} {
+        dict lappend changes swapped $name
+      } else {
+        dict lappend changes resized $name
+      }
     } elseif {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
       dict lappend changes moved $name
     }
@@ -53,16 +58,38 @@ proc cell_changes {start skipped} {
   return $changes
 }
 
-# Logic cells leave out macros, fill and taps, as the ECO room check at sign-off does.
-proc is_logic {master skipped} {
-  return [expr {![$master isBlock] && [$master getName] ni $skipped}]
+proc flavourless {master} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master {} base
+  return $base
 }
 
+# Touched cells that drive a clock net, counted beside their kind
+proc clock_buffers {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Logic cells leave out macros, fill and taps, as the ECO room check at sign-off does.
 proc start_logic_cells {start skipped} {
   set db [ord::get_db]
   set count 0
   dict for {name cell} $start {
-    if {[is_logic [$db findMaster [lindex $cell 0]] $skipped]} {
+    set master [$db findMaster [lindex $cell 0]]
+    if {![$master isBlock] && [$master getName] ni $skipped} {
       incr count
     }
   }
@@ -73,29 +100,23 @@ proc start_logic_cells {start skipped} {
 proc judge_changes {start skipped touch_max slvt_max} {
   set changes [cell_changes $start $skipped]
   set touched 0
-  foreach kind {added resized moved removed} {
+  set names {}
+  foreach kind {added resized swapped moved removed} {
     incr touched [llength [dict get $changes $kind]]
+    lappend names {*}[dict get $changes $kind]
   }
   set frozen [start_logic_cells $start $skipped]
   set touched_pct [expr {100.0 * $touched / $frozen}]
 
-  set logic 0
-  set slvt 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_logic [$inst getMaster] $skipped]} {
-      continue
-    }
-    incr logic
-    if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
-      incr slvt
-    }
-  }
-  set slvt_pct [expr {100.0 * $slvt / $logic}]
+  set counts [flavour_counts $skipped]
+  set slvt_pct [slvt_percent $counts]
 
-  puts [format "cells touched: %d (%.2f%% of %d frozen logic cells, limit %s%%), added %d, resized %d, moved %d, removed %d" \
+  puts [format "cells touched: %d (%.2f%% of %d frozen logic cells, limit %s%%), added %d, resized %d, swapped %d, moved %d, removed %d, clock buffers %d" \
     $touched $touched_pct $frozen $touch_max [llength [dict get $changes added]] \
-    [llength [dict get $changes resized]] [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
-  puts [format "SLVT: %d of %d logic cells (%.2f%%, limit %s%%)" $slvt $logic $slvt_pct $slvt_max]
+    [llength [dict get $changes resized]] [llength [dict get $changes swapped]] [llength [dict get $changes moved]] \
+    [llength [dict get $changes removed]] [clock_buffers $names]]
+  puts [format "SLVT: %d of %d logic cells (%.2f%%, limit %s%%)" [dict get $counts SL] [dict get $counts cells] \
+    $slvt_pct $slvt_max]
 
   set errors {}
   if {$touched_pct > $touch_max} {

@@ -31,6 +31,14 @@ puts [format "setup at %s ps, slow and fast corners: worst %.1f ps, tns %.1f ps"
   [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 puts [format "hold, slow and fast corners: worst %.1f ps, tns %.1f ps" $hold \
   [expr {[sta::total_negative_slack_cmd min] * 1e12}]]
+foreach corner {slow fast} {
+  set slacks {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack] 0]
+    lappend slacks [get_property $path slack]
+  }
+  puts [format "setup and hold at the %s corner: %.1f ps, %.1f ps" $corner {*}$slacks]
+}
 puts "failing endpoints: $setup_failing setup, $hold_failing hold"
 
 set electrical_report [file join $report_dir eco_electrical.txt]

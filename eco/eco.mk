@@ -5,10 +5,11 @@ ECO_LOG_DIR    = $(ECO_DIR)/logs
 ECO_REPORT_DIR = $(ECO_DIR)/reports
 ECO_SDC        = $(ECO_DIR)/func.sdc
 
-# Repair, in ps. The hold margin is the flow's. The setup margin covers the nets that the ECO estimates from
-# global routes until they are extracted.
+# Repair, in ps. The setup margin covers the nets that the ECO estimates from global routes until they are
+# extracted. Hold is repaired on the flow's extraction, which lost about 1 ps to sign-off in r09, so a smaller
+# margin than the flow's keeps 5 ps.
 ECO_SETUP_MARGIN = 25
-ECO_HOLD_MARGIN  = $(HOLD_MARGIN)
+ECO_HOLD_MARGIN  = 8
 
 # SLVT limit of the ECO. Its period and touch limit are those of the flow's ECO room check.
 ECO_SLVT_MAX_PCT = 32
@@ -58,7 +59,7 @@ eco_repair_SETTINGS = DONT_USE FILL_CELLS TAP_CELL ECO_PERIOD_PS ECO_SETUP_MARGI
 eco_route_INPUTS   = $(ECO_DIR)/1_repaired.odb
 eco_route_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
-eco_finish_INPUTS   = $(ECO_DIR)/2_routed.odb flow/stream.py
+eco_finish_INPUTS   = $(ECO_DIR)/2_routed.odb flow/final.tcl flow/stream.py
 eco_finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
 
 $(eval $(call eco_stage,eco_repair,repair,1_repaired))
@@ -79,4 +80,4 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 	exit $$status
 
 eco_signoff: eco
-	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) --out build/signoff/ogd_eco
+	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out build/signoff/ogd_eco

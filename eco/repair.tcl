@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# Timing at the ECO's period on the signed-off parasitics
+# Timing at the ECO's period on the parasitics that the flow extracted from the frozen database
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
@@ -48,7 +48,7 @@ proc report_slack {stage} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
-report_slack "start at $::env(ECO_PERIOD_PS) ps, signed-off parasitics"
+report_slack "start at $::env(ECO_PERIOD_PS) ps, flow extraction"
 puts "minutes: [expr {([clock seconds] - $started) / 60}] to read"
 
 global_route -start_incremental
@@ -66,13 +66,10 @@ if {[sta::worst_slack_cmd max] * 1e12 < $margin} {
 # Hold as in the flow, with the shift paths released and the SRAM and port register clock pins given more hold
 # uncertainty, because hold at their data pins loses up to 10 ps from global routing to extraction.
 unset_case_analysis [get_ports scan_en]
-set port_clock_pins [port_register_clock_pins]
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins *u_ram/clk]
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_clock_pins
+set_repair_hold_uncertainty
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-unset_clock_uncertainty -hold [get_pins *u_ram/clk]
-unset_clock_uncertainty -hold $port_clock_pins
+unset_repair_hold_uncertainty
 report_slack "after hold repair"
 puts "minutes: [expr {([clock seconds] - $started) / 60}] to repair"
 
@@ -116,9 +113,10 @@ proc same_pins {old new} {
 
 set changes [cell_changes $start $::env(FILL_CELLS)]
 set rewired {}
-foreach name [concat [dict get $changes added] [dict get $changes moved] [dict get $changes resized]] {
+foreach name [concat [dict get $changes added] [dict get $changes moved] [dict get $changes resized] \
+    [dict get $changes swapped]] {
   set inst [$block findInst $name]
-  if {$name in [dict get $changes resized]} {
+  if {$name ni [dict get $changes added] && $name ni [dict get $changes moved]} {
     set old [[ord::get_db] findMaster [lindex [dict get $start $name] 0]]
     if {[same_pins $old [$inst getMaster]]} {
       continue
@@ -145,7 +143,7 @@ foreach name $rewired {
 puts "nets routed again: [llength $rewired]"
 
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
-report_slack "at global route, signed-off parasitics on the nets left alone"
+report_slack "at global route, flow extraction on the nets left alone"
 puts "minutes: [expr {([clock seconds] - $started) / 60}] to route globally"
 
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 -corner slow \

@@ -9,10 +9,13 @@ CTS_BUFFERS     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 
 # Repair, in ps. The setup margin leaves the database near 1.25 ns for the ECO. Hold at the SRAM data pins and
 # at the input port registers loses up to 10 ps from global routing to extraction (r04, r07), so repair sees
-# their clock pins with 10 ps more hold uncertainty than the constraints give.
+# their clock pins with 10 ps more hold uncertainty than the constraints give. Elsewhere hold lost up to 3 ps
+# (r08), and the chip's flat timing reads hold a few ps worse than the block alone, so the margin aims at 5 ps
+# or more at sign-off. A margin of 12 ps would add about 2,400 hold buffers and push the routed utilization over
+# 54%, and 9 ps added 958 on the r08 routes.
 SETUP_MARGIN           = 50
 ROUTE_SETUP_MARGIN     = 20
-HOLD_MARGIN            = 5
+HOLD_MARGIN            = 10
 SRAM_HOLD_UNCERTAINTY  = 20
 PORT_HOLD_UNCERTAINTY  = 20
 
@@ -35,7 +38,7 @@ export SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN ROUTE_SETUP_MARGIN H
 export ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS CELL_GDS GDS_EMPTY NUM_THREADS
 export ECO_PERIOD_PS SLVT_MAX_PCT ECO_TOUCH_MAX_PCT
 
-.PHONY: stitch cts global_route detail_route finish route scan_shift eco_room routed_image check_chains signoff
+.PHONY: stitch cts global_route detail_route finish route scan_shift eco_room routed_image check_chains check_routed signoff
 
 stitch_INPUTS   = $(BUILD_DIR)/8_placed.odb constraints/func.sdc constraints/common.sdc
 stitch_SETTINGS = SCAN_CELL SCAN_CHAINS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
@@ -52,7 +55,7 @@ global_route_SETTINGS = DONT_USE ROUTE_SETUP_MARGIN HOLD_MARGIN SRAM_HOLD_UNCERT
 detail_route_INPUTS   = $(BUILD_DIR)/11_global_route.odb
 detail_route_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 
-finish_INPUTS   = $(BUILD_DIR)/12_routed.odb constraints/func.sdc constraints/common.sdc flow/port_skew.tcl \
+finish_INPUTS   = $(BUILD_DIR)/12_routed.odb constraints/func.sdc constraints/common.sdc flow/port_skew.tcl flow/final.tcl \
 	flow/stream.py
 finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
 
@@ -82,8 +85,8 @@ check_chains: $(BUILD_DIR)/final.def
 # Picture of the routed layout
 ROUTED_IMAGE = runs/ogd_routed.png
 
-routed_image: $(BUILD_DIR)/final.def flow/routed_image.py
-	klayout -b -r flow/routed_image.py -rd design=$(BUILD_DIR)/final.def -rd image=$(ROUTED_IMAGE) -rd size=600 \
+routed_image: $(BUILD_DIR)/final.def flow/image.py
+	klayout -b -r flow/image.py -rd kind=routed -rd design=$(BUILD_DIR)/final.def -rd image=$(ROUTED_IMAGE) -rd size=600 \
 		-rd lefs="$(LEFS)"
 
 # SLVT share and ECO room of the final database
@@ -92,14 +95,26 @@ eco_room: $(BUILD_DIR)/final.odb
 	grep -E "^(logic cells|slow corner|instances on|eco room)" $(LOG_DIR)/eco_room.log || tail -n 20 $(LOG_DIR)/eco_room.log; \
 	exit $$status
 
-# Sign-off of the final layout, then our own checks. Every check runs, and any failure fails the target.
+# Floorplan targets and utilization on the routed layout, with fill counted as free area
+check_routed: $(BUILD_DIR)/final.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --lef $(LEFS)
+
+# Sign-off of the final layout, then our own checks. Every check runs, and any failure fails the target. The ECO
+# is built while the sign-off command judges the 1.30 ns layout. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(FINAL_VIEWS)
 	status=0; \
-	signoff run signoff/ogd.toml --out build/signoff/ogd || status=1; \
+	signoff run signoff/ogd.toml $(SIGNOFF_FLAGS) --out build/signoff/ogd > $(LOG_DIR)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) eco || status=1; \
+	wait $$run || status=1; \
+	cat $(LOG_DIR)/signoff.log; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) check_floorplan || status=1; \
+	$(MAKE) check_routed || status=1; \
 	$(MAKE) check_chains || status=1; \
 	$(MAKE) check_bumps || status=1; \
 	$(MAKE) eco_room || status=1; \
 	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status

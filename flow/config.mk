@@ -62,8 +62,10 @@ MIN_CLK_ROUTING_LAYER = M4
 # Power grid
 RAIL_PITCH       = 0.54
 STRAP_PITCH      = 10.8
+M5_STRAP_PITCH   = 5.4
+SRAM_STRAP_PITCH = 1.35
 MESH_PITCH       = 5.4
-MESH_WIDTH       = 1.6
+MESH_WIDTH       = 1.7
 V6_CUT_PITCH     = 0.08
 
 # Bumps: a lattice for each rail, the first VDD bump 25 um from the lower left so that a row of each rail lies

@@ -127,15 +127,12 @@ report_tns
 # port registers' inputs loses up to 10 ps from here to the extracted layout, so their clock pins get more hold
 # uncertainty while repairing.
 unset_case_analysis [get_ports scan_en]
-set port_clock_pins [port_register_clock_pins]
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins *u_ram/clk]
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_clock_pins
+set_repair_hold_uncertainty
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
-unset_clock_uncertainty -hold [get_pins *u_ram/clk]
-unset_clock_uncertainty -hold $port_clock_pins
+unset_repair_hold_uncertainty
 
 # Legal placement
 detailed_placement -max_displacement {2000 400}

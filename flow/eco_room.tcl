@@ -10,26 +10,12 @@ set slvt_max $::env(SLVT_MAX_PCT)
 set touch_max $::env(ECO_TOUCH_MAX_PCT)
 
 read_db [file join $build_dir final.odb]
-set block [ord::get_db_block]
 
 # Flavour shares over the logic cells: macros, fillers and taps are left out.
-set skipped [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
-set logic 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getName] in $skipped} {
-    continue
-  }
-  incr logic
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-if {!$logic} {
-  error "no logic cells in [file join $build_dir final.odb]"
-}
-set slvt_pct [expr {100.0 * $slvt / $logic}]
+set counts [flavour_counts [concat $::env(FILL_CELLS) $::env(TAP_CELL)]]
+set logic [dict get $counts cells]
+set slvt [dict get $counts SL]
+set slvt_pct [slvt_percent $counts]
 
 # The functional constraints with the clock at the ECO's period, so that the port budgets scale with it
 set source [open constraints/func.sdc]

@@ -1,71 +1,22 @@
 # Final database and hand-off views of ogd
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] port_skew.tcl]
+source [file join [file dirname [info script]] final.tcl]
 
 read_stage 12_routed
-set block [ord::get_db_block]
 set build_dir $::env(BUILD_DIR)
 set report_dir $::env(REPORT_DIR)
 
 # Fill every row, then tie the new cells to the supplies
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
+fill_rows
 
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      incr unconnected
-    }
-  }
-}
-if {$unconnected} {
-  error "$unconnected supply pins are not connected"
-}
-
-# Final database and views
-write_stage final
-write_def [file join $build_dir final.def]
-
-set physical_only {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} {
-        incr signals
-      }
-    }
-    if {!$signals} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only [file join $build_dir final.v]
-
-# GDS from the DEF, with the kit's cell layouts in place of their abstracts
-exec klayout -b -r [file join [file dirname [info script]] stream.py] \
-  -rd design=$::env(DESIGN) \
-  -rd design_def=[file join $build_dir final.def] \
-  -rd lefs=[concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] \
-  -rd gds=$::env(CELL_GDS) \
-  -rd tech=$::env(PLATFORM_DIR)/KLayout/asap7.lyt \
-  -rd empty=$::env(GDS_EMPTY) \
-  -rd out=[file join $build_dir final.gds] >@ stdout 2>@ stderr
+write_final_views $build_dir
 
 # Extracted parasitics, read for each corner
 read_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file join $build_dir final.spef]
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+extract_spef [file join $build_dir final.spef] {slow fast}
 
 # Timing
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 -corner slow \
@@ -80,7 +31,7 @@ report_port_skew
 report_design_area
 
 # Cells without fill and taps, and the share of each threshold flavour
-report_flavours $physical_only
+report_flavours [physical_only_masters]
 
 # Supply drop
 # The platform gives M8 and M9 no resistance, which stops the drop analysis. The values are those of the kit's

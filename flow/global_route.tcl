@@ -19,9 +19,7 @@ report_tns
 
 # Repair only where the routes show a miss. The scan enable is released for hold, and the SRAM clock pins get
 # their extra hold uncertainty, as at the tree, and so do the port registers.
-set port_clock_pins [port_register_clock_pins]
-set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins *u_ram/clk]
-set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) $port_clock_pins
+set_repair_hold_uncertainty
 if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
@@ -33,8 +31,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   set_case_analysis 0 [get_ports scan_en]
   check_placement -verbose
 }
-unset_clock_uncertainty -hold [get_pins *u_ram/clk]
-unset_clock_uncertainty -hold $port_clock_pins
+unset_repair_hold_uncertainty
 
 # Reports
 estimate_parasitics -global_routing

@@ -35,25 +35,50 @@ proc open_timing {corners} {
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 
-# Cell count, cell area and the share of each threshold flavour, leaving out macros and the masters listed
-proc report_flavours {{skipped {}}} {
-  set cells 0
-  set cell_area 0
-  set flavours [dict create]
+# Count, area and threshold flavours of the cells, leaving out macros and the masters listed
+proc flavour_counts {{skipped {}}} {
+  set counts [dict create cells 0 area 0.0 R 0 L 0 SL 0]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getName] in $skipped} {
       continue
     }
-    incr cells
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    dict incr counts cells
+    dict set counts area [expr {[dict get $counts area] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> flavour]} {
-      dict incr flavours $flavour
+      dict incr counts $flavour
     }
   }
-  puts [format "cells: %d, cell area %.0f um2" $cells $cell_area]
-  dict for {flavour count} $flavours {
+  if {![dict get $counts cells]} {
+    error "no logic cells in the database"
+  }
+  return $counts
+}
+
+proc slvt_percent {counts} {
+  return [expr {100.0 * [dict get $counts SL] / [dict get $counts cells]}]
+}
+
+proc report_flavours {{skipped {}}} {
+  set counts [flavour_counts $skipped]
+  set cells [dict get $counts cells]
+  puts [format "cells: %d, cell area %.0f um2" $cells [dict get $counts area]]
+  foreach flavour {R L SL} {
+    set count [dict get $counts $flavour]
     puts [format "flavour %-2s %6d cells, %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
+}
+
+# Detailed routing, which fails when violations remain
+proc route_in_detail {drc_report} {
+  set_thread_count $::env(NUM_THREADS)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "routing violations: $violations"
+  if {$violations} {
+    error "$violations routing violations remain, listed in $drc_report"
   }
 }
 

@@ -49,6 +49,17 @@ proc port_register_clock_pins {} {
   return $pins
 }
 
+# Extra hold uncertainty on the SRAM and port register clock pins, set only while repairing
+proc set_repair_hold_uncertainty {} {
+  set_clock_uncertainty -hold $::env(SRAM_HOLD_UNCERTAINTY) [get_pins *u_ram/clk]
+  set_clock_uncertainty -hold $::env(PORT_HOLD_UNCERTAINTY) [port_register_clock_pins]
+}
+
+proc unset_repair_hold_uncertainty {} {
+  unset_clock_uncertainty -hold [get_pins *u_ram/clk]
+  unset_clock_uncertainty -hold [port_register_clock_pins]
+}
+
 proc report_port_skew {} {
   set registers {}
   foreach name [port_registers] {

@@ -17,12 +17,14 @@ set mesh_width $::env(MESH_WIDTH)
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $::env(RAIL_PITCH) -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $::env(RAIL_PITCH) -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.3
+# M5 straps at half the pitch of the others, so that the rails in the channels between the SRAMs reach a strap
+# pair within 2.7 um.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 # M7 straps stay under the layer's 0.64 um width limit, and VDD and VSS alternate evenly.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] -pitch $strap_pitch \
   -offset 2.7
-# M8 and M9 straps stay under the layers' 2 um width limit, and VDD and VSS alternate evenly.
+# M8 and M9 straps are as wide as the 1 um spacing of long wires allows, and VDD and VSS alternate evenly.
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
@@ -37,9 +39,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs: M5 straps over each macro reach its horizontal M4 supply pins and meet the core grid's M6 straps, which
-# cross the macro like the M7, M8 and M9 straps above them.
+# cross the macro like the M7, M8 and M9 straps above them. The SRAMs draw two thirds of the power, so their M5
+# straps stand twice as dense as the rest.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(SRAM_STRAP_PITCH) -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

@@ -184,7 +184,9 @@ def check(design, settings, sizes):
     # Utilization over the L core
     result.key = "floorplan_utilization"
     core_area = (core_high - core_low) ** 2 - (core_high - core_inner) ** 2
-    used = sum((box(c, sizes)[2] - box(c, sizes)[0]) * (box(c, sizes)[3] - box(c, sizes)[1]) for c in components)
+    # Fill cells of a routed design are free area.
+    used = sum((box(c, sizes)[2] - box(c, sizes)[0]) * (box(c, sizes)[3] - box(c, sizes)[1]) for c in components
+               if not c["master"].startswith("FILLER"))
     utilization = 100 * used / core_area
     print(f"utilization {utilization:.1f}% of the L core ({used:.0f} of {core_area:.0f} um2)")
     expect(utilization <= float(settings["UTILIZATION_MAX"]),

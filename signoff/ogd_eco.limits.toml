@@ -1,4 +1,4 @@
-# Sign-off limits of the Diopside-OGD specification, with the core clock at the 1.25 ns of the timing ECO
+# Sign-off limits of the Diopside-OGD specification, with the core clock at 1.25 ns after the timing ECO
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -52,3 +52,8 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_nodes_per_kcycle"
 min = 450
+
+# The L outline fixed at RTL freeze: a 218.7 um box with a 95 um notch at the northeast
+[[goal]]
+figure = "die_area_um2"
+max = 47830
