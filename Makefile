@@ -144,6 +144,9 @@ include flow/backend.mk
 # Timing ECO at 1.25 ns on the final database, and its sign-off
 include eco/eco.mk
 
+# Hand-off views of both revisions
+include flow/views.mk
+
 FORCE:
 
 clean:

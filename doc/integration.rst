@@ -44,3 +44,36 @@ SRAM block fills. Signals use M1 to M7. The supply mesh is on M8 and M9 and is f
 a VDD and a VSS lattice at a 40 um pitch, offset by 20 um from each other, with 16 um pads, at the centres listed
 in ``signoff/ogd_bumps.toml``. The static drop limit of 2% is judged with those feed points; fewer bumps or other
 places need a new drop analysis.
+
+Hand-off views
+==============
+
+``make views`` writes the views of each revision beside its final database, in ``build/ogd/views`` for
+1.30 ns and ``build/ogd/eco/views`` for 1.25 ns, and checks them against the layout before it passes.
+
+========================== ================================================================================
+file                       contents
+========================== ================================================================================
+``ogd.gds``                layout, with the SRAMs as empty cells
+``ogd.lef``                abstract: signal pins on M4 and M5 as placed, supply pins on the M8 and M9 mesh,
+                           obstructions on M1 to M7
+``ogd.v``                  netlist without fill and taps
+``ogd.spef``               parasitics from the kit's typical extraction rules, the only corner they give
+``ogd_func_slow.lib``      timing model of the functional mode at SS, 0.63 V, 100 C
+``ogd_func_fast.lib``      timing model of the functional mode at FF
+``ogd_MODE_CORNER.sdc``    constraints of ``func`` and ``shift`` at each corner, standing alone
+========================== ================================================================================
+
+The LEF gives the bounding box as its size, because the kit's technology has no overlap layer that could
+carry the L. Its obstructions follow the L, so the notch is free for the attribute decoder and its routing,
+and the chip's placement must allow the overlap of the two boxes there.
+
+The timing models are written without driving cells at the ports, and without the on-chip variation derates,
+which the chip applies itself. Their ``VDD`` and ``VSS`` are supply pins.
+
+The port budgets of the specification count from the mean clock arrival at the block's registers. In the
+standalone constraints each budget is a plain number counted from the ``clk`` or ``reg_clk`` port, with the
+clock arrival of the register nearest the mean at that corner added, so there is one file for each corner.
+For example, the 585 ps input budget of the bitstream at 1.30 ns is 891.7 ps at the slow corner. The bound
+from ``rst_n`` to ``s_axis_tready`` shrinks by the same arrival as the output delay of that port, so the path
+keeps the slack that sign-off saw.
