@@ -80,4 +80,4 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 	exit $$status
 
 eco_signoff: eco
-	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out build/signoff/ogd_eco
+	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco
