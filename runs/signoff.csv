@@ -1,31 +1,31 @@
 name,figure,value
 ogd,bench_cycles,39265
 ogd,bench_nodes_per_kcycle,484
-ogd,cell_area_um2,11762.5
+ogd,cell_area_um2,11867.5
 ogd,core_area_um2,46889.6
 ogd,die_area_um2,47829.7
 ogd,excepted_endpoints,362
 ogd,exceptions,12
-ogd,hold_slack_ns,0.00236
+ogd,hold_slack_ns,0.005242
 ogd,max_delays_ns,11.3
 ogd,period_ns,1.3
-ogd,power_mw,89.733
-ogd,setup_slack_ns,0.049126
+ogd,power_mw,89.7555
+ogd,setup_slack_ns,0.039398
 ogd,synth_cells,82000
 ogd,timed_endpoints,58269
-ogd,wire_length_um,481504
+ogd,wire_length_um,483095
 ogd_eco,bench_cycles,39265
 ogd_eco,bench_nodes_per_kcycle,484
-ogd_eco,cell_area_um2,11771.1
+ogd_eco,cell_area_um2,11870.8
 ogd_eco,core_area_um2,46889.6
 ogd_eco,die_area_um2,47829.7
 ogd_eco,excepted_endpoints,362
 ogd_eco,exceptions,12
-ogd_eco,hold_slack_ns,0.003943
+ogd_eco,hold_slack_ns,0.008003
 ogd_eco,max_delays_ns,11.25
 ogd_eco,period_ns,1.25
-ogd_eco,power_mw,91.7977
-ogd_eco,setup_slack_ns,0.026184
+ogd_eco,power_mw,91.8215
+ogd_eco,setup_slack_ns,0.025631
 ogd_eco,synth_cells,82000
 ogd_eco,timed_endpoints,58269
-ogd_eco,wire_length_um,481568
+ogd_eco,wire_length_um,483121
