@@ -107,7 +107,7 @@ First review
      - The L holds 18,940 um2 at 54%, while the cells after growth from scan to routing, taps and a margin reach
        54.3 to 55.9%.
      - The outline is fixed at RTL freeze from the first routed database's cell area, taps included.
-     - Utilization check on the routed database at freeze (not run yet).
+     - ``make check_routed`` on the routed database: 53.9% of the L core in r11.
 
 Second review
 =============
@@ -149,3 +149,31 @@ Second review
      - A slice holds at most 256 subtrees and a segment header with a larger index is a stream error. The
        encoder starts a new slice instead, which costs one header beat.
      - Bench run ``errors`` (a segment with index 256).
+
+Review of the routed revisions
+==============================
+
+A reading of the runs r07 to r09 found five faults. Three were in scripts and records and are fixed there. The two
+below changed the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - high
+     - The static drop on VDD passed at 1.30 ns by 0.4 mV and missed at 1.25 ns by 0.06 mV, and the pass rested
+       on a bump lattice phase that the chip has not promised (2.14% at a 20 um phase).
+     - Core M5 straps every 5.4 um, SRAM M5 straps every 1.35 um and a 1.7 um wide M8 and M9 mesh.
+     - Sign-off's drop check in r11 at both periods, and a drop run with the lattice at a 20 um phase.
+   * - C2
+     - medium
+     - Hold at FF was +2.4 ps at 1.30 ns and +3.9 ps at 1.25 ns, while the chip's flat timing reads hold inside
+       a block a few ps worse than the block alone.
+     - Flow hold repair at a 10 ps margin, ECO hold repair at 8 ps on the flow's extraction.
+     - Sign-off's slack check in r11 at both periods (at least +5 ps at FF).

@@ -91,18 +91,23 @@ The grid, layer by layer (``flow/power_grid.tcl``, pitches in ``flow/config.mk``
 layer     direction     straps
 ========= ============= ========================================================================================
 M1, M2    horizontal    rails of 18 nm on every row
-M5        vertical      0.12 um, a VDD and a VSS strap every 10.8 um; over each SRAM, 0.12 um every 2.7 um
+M5        vertical      0.12 um, a VDD and a VSS strap every 5.4 um; over each SRAM, 0.12 um every 1.35 um
                         meeting its M4 supply pins
 M6        horizontal    0.288 um, every 10.8 um, over the SRAMs too
 M7        vertical      0.544 um, every 10.8 um, under the layer's 0.64 um width limit
-M8        horizontal    1.6 um, every 5.4 um, under the layer's 2 um width limit
-M9        vertical      1.6 um, every 5.4 um, under the layer's 2 um width limit; the block's supply pins
+M8        horizontal    1.7 um, every 5.4 um, leaving the 1 um spacing of long wires
+M9        vertical      1.7 um, every 5.4 um, as on M8; the block's supply pins
 ========= ============= ========================================================================================
 
 Every layer joins the next one up, so the grid has no via stack that skips a layer: a stack from M5 to M8 would
 leave M6 and M7 pads as wide as the M8 strap, over the 0.64 um limit of those layers. The V6 cuts between M6 and
 M7 stand at an 80 nm pitch, since the layout rules want 45 nm between them and the via generator places them
 closer by default. Over each SRAM, its M5 straps meet the M6, M7, M8 and M9 straps that cross the macro.
+
+The M5 pitches and the mesh width come from drop runs on the r09 database (run r10). With M5 every 10.8 um, the
+rails in the channels between the north arm's SRAMs ran 6 um to a strap pair, and VDD missed 2% at 1.25 ns. With
+the core M5 every 5.4 um the worst pins became the SRAMs' own supply pins at the far ends of their rows, which the
+denser SRAM straps and the wider mesh serve. The drop at 1.25 ns is now 1.25% on VDD and 1.58% on VSS (r11).
 
 Bumps
 -----

@@ -3,13 +3,32 @@ Integration notes
 =================
 
 Diopside-OGD is delivered as one flat hard block, ``ogd``, for the point cloud decoder chip. The chip carries two
-copies, and each decodes alternate geometry slices. This page lists what the chip must provide around the block.
+copies, and each decodes alternate geometry slices. This page lists what the chip must provide around the block
+and what it can rely on.
+
+Revisions
+=========
+
+The block comes in two revisions from one floorplan. The 1.25 ns revision is the 1.30 ns database with a timing
+ECO applied by the scripts in ``eco/``, so its pins, outline, grid and clock tree are those of the 1.30 ns one.
+
+=========== ============================ ============ ================================ ==============
+revision    database                     ``clk``      speed bin                        power at TT
+=========== ============================ ============ ================================ ==============
+1.30 ns     ``build/ogd/final.odb``      770 MHz      every part                       89.8 mW
+1.25 ns     ``build/ogd/eco/final.odb``  800 MHz      parts that meet 800 MHz          91.8 mW
+=========== ============================ ============ ================================ ==============
+
+Power is that of the testbench's workload run on the netlist at the typical corner, with the SRAMs taking about
+two thirds of it. Both revisions are signed off, and the release notes give their figures.
 
 Clocks and resets
 =================
 
-``clk`` is the core clock, 770 MHz (1.30 ns) in the signed-off revision and 800 MHz (1.25 ns) after the timing
-ECO. ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both run at 100 MHz.
+``clk`` is the core clock, 770 MHz (1.30 ns) in the first revision and 800 MHz (1.25 ns) in the ECO revision. ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both run at 100 MHz.
+
+Hold at the fast corner is +5.2 ps in the 1.30 ns revision and +8.0 ps in the 1.25 ns one, which leaves room for
+the few ps by which flat timing of the chip reads hold inside a block worse than the block alone.
 
 ``rst_n`` and ``reg_rst_n`` may be asserted at any time, asynchronously, and must be held low for at least three
 cycles of their own clock. They are released inside the block through its reset synchronizers, so the chip needs
@@ -36,19 +55,42 @@ Scan uses 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``. In shift, ``sca
 and both clocks run at 10 ns. ``test_mode`` bypasses the reset synchronizers and forces every lane clock gate
 open. In functional mode both must be tied low.
 
-Physical
-========
+Outline and keep-outs
+=====================
 
 The block is an L in a 218.7 x 218.7 um box with a 95 x 95 um notch at the northeast, which the attribute decoder's
-SRAM block fills. Signals use M1 to M7. The supply mesh is on M8 and M9 and is fed from the chip's bumps:
-a VDD and a VSS lattice at a 40 um pitch, offset by 20 um from each other, with 16 um pads, at the centres listed
-in ``signoff/ogd_bumps.toml``. The static drop limit of 2% is judged with those feed points; fewer bumps or other
-places need a new drop analysis.
+SRAM block fills. Signals of the block use M1 to M7 inside the L, and its supply mesh covers M8 and M9 over the
+whole L, so the chip routes no signal over the block. The notch is free on every layer. No cell of the block lies
+within 1.08 um of its edge.
+
+Pins
+====
+
+Every signal pin sits on an edge of the L as placed in the LEF, on M4 along the vertical edges and on M5 along the
+horizontal ones.
+
+============================ ======= ====== ============================================================
+edge                         pins    layer  interfaces
+============================ ======= ====== ============================================================
+west                         131     M4     bitstream ``s_axis_*``
+south                        113     M5     register port ``reg_*``, clocks, resets, scan and test pins
+notch, edge facing north     73      M5     points ``m_axis_*``
+notch, edge facing east      83      M4     points ``m_axis_*``
+============================ ======= ====== ============================================================
+
+Supply
+======
+
+``VDD`` and ``VSS`` are the straps of an M8 and M9 mesh, 1.7 um wide at a 5.4 um pitch, that covers the L. The
+static drop limit of 2% is judged with bumps feeding that mesh: a VDD and a VSS lattice at a 40 um pitch, the
+first VDD bump at (25, 25) um and the VSS lattice offset by 20 um from it, with 16 um pads, at the centres listed
+in ``signoff/ogd_bumps.toml``. With those feed points the drop at 1.25 ns is 1.25% on VDD and 1.58% on VSS, and with
+the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.30 ns it is 1.23% and 1.55%. Fewer bumps, or bumps elsewhere, need a new drop analysis.
 
 Hand-off views
 ==============
 
-``make views`` writes the views of each revision beside its final database, in ``build/ogd/views`` for
+``make views`` (also run by ``make signoff``) writes the views of each revision beside its final database, in ``build/ogd/views`` for
 1.30 ns and ``build/ogd/eco/views`` for 1.25 ns, and checks them against the layout before it passes.
 
 ========================== ================================================================================

@@ -16,7 +16,7 @@ ECO_SLVT_MAX_PCT = 32
 
 export ECO_DIR ECO_REPORT_DIR ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLVT_MAX_PCT
 
-.PHONY: eco eco_sdc eco_repair eco_route eco_finish eco_signoff
+.PHONY: eco eco_sdc eco_repair eco_route eco_finish eco_scan_shift eco_signoff
 
 # The flow's finish stage writes the parasitics beside the frozen database.
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
@@ -78,6 +78,11 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 	grep -E "^(cells touched|SLVT|setup|hold|failing|electrical|eco)" $(ECO_LOG_DIR)/check.log || \
 		tail -n 20 $(ECO_LOG_DIR)/check.log; \
 	exit $$status
+
+# Scan shift through every chain of the ECO's netlist, whose hold buffers may sit on the chains
+eco_scan_shift: $(ECO_DIR)/final.v
+	python3 scripts/scan_shift_sim.py $(ECO_DIR)/final.v --chains $(REPORT_DIR)/scan_chains.txt \
+		--work $(ECO_DIR)/scan_shift
 
 eco_signoff: eco
 	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco

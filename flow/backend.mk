@@ -116,5 +116,6 @@ signoff: $(FINAL_VIEWS)
 	$(MAKE) check_bumps || status=1; \
 	$(MAKE) eco_room || status=1; \
 	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) eco_scan_shift || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

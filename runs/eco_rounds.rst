@@ -1,0 +1,36 @@
+=====================
+Timing ECO to 1.25 ns
+=====================
+
+The ECO takes the frozen 1.30 ns database to 1.25 ns in rounds. A round is the scripts of ``eco/`` run by
+``make eco`` (repair, detailed routing of the changed nets, fill and views), followed by the project's own check
+of its limits and a whole ``signoff run signoff/ogd_eco.toml``, whose equivalence and frozen checks compare it
+with the RTL, the synthesized netlist and the frozen database. Rounds stop at the first one that passes.
+
+Each count is against the frozen database's 83,157 logic cells (fill and taps left out). The kinds are those of
+``eco/check.tcl``: a swapped cell changed only its threshold flavour, a resized one its size, and clock buffers
+are touched cells that drive a clock net. Slacks and drops are sign-off's.
+
+=================================== ======================== ========================
+figure                              r09, round 1 on r08      r11, round 1 on r11
+=================================== ======================== ========================
+frozen database                     r08 (``5752ad9``)        r11 (``14d9ea7``)
+setup at SS, FF                     +26.2 ps, +341.4 ps      +25.6 ps, +346.1 ps
+hold at SS, FF                      +19.5 ps, +3.9 ps        +27.9 ps, +8.0 ps
+added                               117                      44
+resized                             2                        2
+flavour-swapped                     46                       48
+moved, removed                      0, 0                     0, 0
+clock buffers                       0                        0
+touched in all (limit 4%)           165 (0.20%)              94 (0.11%)
+nets routed again (sign-off)        408                      270
+SLVT share (limit 32%)              0.23%                    0.15% (122 cells)
+drop VDD, VSS                       2.008%, 1.82%            1.25%, 1.58%
+drop with bumps at 20 um phase      .                        1.38%, 1.53%
+equivalence, frozen                 pass, pass               pass, pass
+sign-off verdict                    SIGNOFF FAIL (drop)      SIGNOFF PASS
+=================================== ======================== ========================
+
+The r09 round ran on the r08 database, which the r11 rebuild replaced. Its counts of resized and swapped cells
+were split from its own database with the present ``eco/check.tcl``. Round 1 of r11 passed, so no second round
+was run.

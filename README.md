@@ -10,23 +10,22 @@ AXI4-Stream. It is one flat block in ASAP7 with twelve 256x64 SRAMs, an L-shaped
 
 ## Status
 
-**Signed off at 1.30 ns; the 1.25 ns ECO misses one item.** A whole `signoff run signoff/ogd.toml` on the routed freeze outline
-gave SIGNOFF PASS (r08, built by `make signoff` from the tree of commit `5752ad9`, figures recorded in
-`runs/signoff.csv`). The project's own checks pass on it: scan shift and scan chains on its netlist and layout, the
-floorplan, the bump feed points and the ECO room. The four-state reset check runs on the RTL, which has not
-changed since it passed at `8c15553`. `signoff/pending` has no row for this configuration. The static drop passes by a small margin (1.94% on
-VDD against 2%).
+**Release 1.0.** Both revisions come from one `make signoff` run (r11) in a clean clone of commit `14d9ea7` on
+main, whose flow and ECO inputs are unchanged up to the release commit. That run exited with status 1 only because
+the ECO's detailed routing, built beside the 1.30 ns sign-off run, was killed for memory and routed again alone;
+the recipe now runs them one after the other. The release runs (`make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release` in the same clone, at `3727d80`) reran every sign-off and own check on
+those databases, rebuilt no stage, and exited with status 0.
 
-The timing ECO to 1.25 ns (`make eco`, r09) ran on that signed-off database: it touched 165 cells (0.20%, limit
-4%), took setup from -0.9 to +26.2 ps, and its whole `signoff run signoff/ogd_eco.toml` passed every check but
-the static drop on VDD, 2.008% against 2% (14.06 mV against 14.0), which stands in `signoff/pending`. So the
-1.25 ns revision is **not signed off**; the fix needs a finer M5 strap pitch in the flow and a new routed
-database.
+- **1.30 ns: signed off.** `signoff run signoff/ogd.toml` gave SIGNOFF PASS on the r11 database, and again with
+  `--release` (SIGNOFF PASS, record within 2%). Every own check passes on it.
+- **1.25 ns: signed off.** The timing ECO in `eco/` (one round) touched 94 cells of the frozen database, and
+  `signoff run signoff/ogd_eco.toml` gave SIGNOFF PASS, and again with `--release` (record
+  within 2%). Every own check passes on it.
 
-RTL freeze is declared at commit `8c15553`, the last commit that changed the RTL. The routed database of r04 holds
-11,848 um2 of cells, 95 um2 of taps and 8,427 um2 of SRAM. At 54% utilization that needs an L core of 37,722 um2,
-so the box of the L grows from 210 um to 218.7 um with the 95 um notch kept (the derivation is in the floorplan
-page). That outline was routed in r07 and r08.
+`signoff/pending` is empty. The open and weak points are listed below. RTL freeze is at commit `8c15553`, the
+last commit that changed the RTL, and the outline fixed then (a 218.7 um box with a 95 um notch, derived in the
+floorplan page) is now a locked goal.
 
 Four lanes are kept. The trial netlist's rule of the cell count nearest 50,000 would pick three lanes (63,621
 cells against 82,264 for four), but three lanes decode at most 375 nodes per 1,000 cycles, below the throughput
@@ -34,35 +33,51 @@ goal of 450 (runs/r01).
 
 ## Targets and measured results
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | r02, bench at `8c15553` |
-| Bench runs, gate-level runs | all pass | 12 of 12, and 24 of 24 on the netlist | r08 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | r08 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | r08 |
-| Core clock, setup at SS | 1.30 ns | +49.1 ps slack, routed and extracted | r08 |
-| Core clock after ECO | 1.25 ns | +26.2 ps setup, +3.9 ps hold; 165 cells touched (0.20%, limit 4%) | r09 at `b588cf8` |
-| Hold at SS and FF | no miss | +2.4 ps at FF, +18.1 ps at SS | r08 |
-| Port skew, clock slew | ASAP7 limits | 16 ps, 22 ps | r08 |
-| Utilization | 54% | 51.9% of the L core placed in the 218.7 um box | r05 at `4433ba4`, r08 |
-| SLVT share | at most 32% (28% at 1.30 ns) | 0.18% (148 cells) at 1.30 ns, 0.23% after the ECO | r08, r09 |
-| Static IR drop | at most 2% per rail | 1.94% VDD (13.6 mV), 1.78% VSS at 1.30 ns; 2.008% VDD at 1.25 ns | r08; r09, open |
-| DRC | no class beyond a stock block's | 0 markers | r08 |
-| Routing, LVS | clean | 0 violations, LVS pass | r08 |
-| Scan shift and chains, own checks | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) shift and meet the scan targets | r08 netlist and layout |
-| Four-state reset, own check | no unknown control output | pass | `scripts/fourstate_sim.py` at `8c15553` |
-| Power at TT | (recorded) | 89.7 mW, 61.8 mW of it in the SRAMs | r08 |
-| Cells | 100,000 allowed in the netlist | 70,088 logic cells, 81,716 placed | r08 |
+Figures of the 1.30 ns revision are from the sign-off run of r11, those of the 1.25 ns revision from the ECO's
+sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state check rest on the RTL of `8c15553`.
+
+| target | limit | 1.30 ns | 1.25 ns | run |
+|---|---|---|---|---|
+| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | 484 | r02, r11 |
+| Bench runs, gate-level runs | all pass | 16 of 16 items, 24 of 24 on the netlist | 24 of 24 on the netlist | r11 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | r11 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | r11 |
+| Setup at SS | no miss at the period | +39.4 ps at 1.30 ns | +25.6 ps at 1.25 ns | r11 |
+| Hold at FF (TT, SS) | no miss; 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | r11 |
+| ECO size | at most 4% of the frozen cells touched | . | 94 (0.11%): 44 added, 48 flavour-swapped, 2 resized, no clock buffer | r11 |
+| SLVT share | at most 32% (28% at 1.30 ns) | 0.09% (76 cells) | 0.15% (122 cells) | r11 |
+| Static IR drop, committed bumps | at most 2% per rail (aim 1.8%) | 1.23% VDD, 1.55% VSS | 1.25% VDD, 1.58% VSS | r11 |
+| Static IR drop, bumps at a 20 um phase | at most 2% per rail | not run | 1.38% VDD, 1.53% VSS | r11 |
+| Die area | at most 47,830 um2 (the 218.7 um box) | 47,830 um2 | same outline | r11 |
+| Utilization | 54% of the L core | 53.9% routed, 51.9% placed | 53.9% routed | r11 |
+| Port skew, clock skew, clock slew | ASAP7 limits | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | r11 |
+| DRC | no class beyond a stock block's | 0 markers | 0 markers | r11 |
+| Routing, LVS, equivalence | clean | 0 violations, pass, pass | 0 violations, pass, pass | r11 |
+| Scan shift and chains, own checks | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) shift and meet the scan targets | 16 chains shift on the ECO netlist | r11 |
+| Four-state reset, own check | no unknown control output | pass | same RTL | `scripts/fourstate_sim.py` at `adf8d04` |
+| Hand-off views, own check | pins, ports and slack agree | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | r11 |
+| Power at TT, workload | (recorded) | 89.8 mW, 61.8 mW in the SRAMs | 91.8 mW, 62.7 mW in the SRAMs | r11 |
+| Cells | 100,000 allowed in the netlist | 70,088 logic cells, 83,157 placed | 70,088 logic cells, 83,201 placed | r11 |
 
 ## Known weak points
 
-- The VDD drop passes at 1.30 ns by 0.4 mV and misses at 1.25 ns by 0.06 mV, at an SRAM clock buffer in the
-  channel between the north arm's two SRAM rows, whose rails run about 6 um to the nearest M5 strap pair.
-- Hold at FF is +2.4 ps at 1.30 ns and +3.9 ps after the ECO.
+- Hold at FF is +5.2 ps at 1.30 ns, just over the 5 ps kept for the chip's flat timing. The flow's own extraction
+  read +4.9 ps on `scan_in[11]`, whose scan flops get no extra repair uncertainty, unlike the functional port
+  registers.
+- The routed utilization is 53.9% against 54%, so more hold or repair buffers have about 40 um2 of room.
+- The drop analysis rests on the bump lattice in `signoff/ogd_bumps.toml` (1.58% at 1.25 ns, and 1.53% with the
+  lattice at a 20 um phase) and on the SRAM power that its Liberty states. Other feed points need a new analysis.
+- The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer; only its
+  obstructions follow the L.
+- Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - Cells are 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal.
+- Two control mutants survive (the context clear of the bin decoder's writeback, and the reset value of the point
+  merge's `last_lane`); the bar of 14 of 20 is met with 18, but neither has a test that kills it yet.
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation;
   gate-level runs do not carry it.
-- The ECO's route stage prints its violation count without failing on it; sign-off's routing check judges it.
+- The Liberty models cover the functional mode only; shift is timed by the standalone SDC of the shift mode.
+- `eco/repair.tcl` and `flow/global_route.tcl` still repeat three report lines, left as they are because both
+  scripts key the signed-off build.
 
 ## Layout of the repository
 
@@ -94,14 +109,16 @@ bump feed points.
 | command | does |
 |---|---|
 | `make synth`, `make place` | synthesis, and the flow through detailed placement, into `build/ogd/` |
-| `make signoff` | the whole flow to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | the whole flow to GDS, the sign-off command and own checks at 1.30 ns, then the ECO, its sign-off and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views of both revisions (LEF, Liberty at SS and FF, standalone SDC, links to GDS, netlist and SPEF) and their check |
+| `make check_routed` | the floorplan check and the utilization on the routed layout |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/test_model.py` | tests of the model |
 | `python3 scripts/fourstate_sim.py` | four-state reset check in Icarus |
 | `make scan_shift` | scan shift simulation through every chain of the final netlist |
 | `make check_chains` | scan chains of the final layout against the scan targets |
-| `make routed_image` | picture of the routed layout in `runs/ogd_routed.png` |
-| `make eco`, `make eco_signoff` | the 1.25 ns timing ECO on the final database into `build/ogd/eco/`, its own limits check, and its sign-off with `signoff/ogd_eco.toml` |
+| `make image`, `make routed_image` | pictures of the placed and routed layout in `runs/` |
+| `make eco`, `make eco_signoff`, `make eco_scan_shift` | the 1.25 ns timing ECO on the final database into `build/ogd/eco/`, its own limits check, and its sign-off with `signoff/ogd_eco.toml` |
 | `make eco_room` | SLVT share of the final database, and the slack and instances on failing paths at 1.25 ns |
 | `make bumps`, `make check_bumps` | writes, or checks, the bump feed points of the drop analysis from the placed design |
 | `python3 scripts/ir_map.py` | drop map (PNG and text) from the sign-off run's pin voltages |
