@@ -4,9 +4,9 @@ Diopside-OGD release 1.0
 
 Release 1.0 hands the octree geometry decoder ``ogd`` to chip integration as one flat hard block in two revisions
 of one floorplan: the 1.30 ns database, and the 1.25 ns database that a timing ECO makes from it. Both come from
-one ``make signoff`` run (r11) in a clean clone of commit ``14d9ea7``. Later commits up to the release commit
-change documents, run records and the order of the steps in ``make signoff``, and no input of a flow or ECO
-stage.
+one ``make signoff`` run (r11) in a clean clone of commit ``14d9ea7``. Later commits up to the release commit,
+tagged ``v1.0``, add the view scripts and change documents, run records and the steps of ``make signoff`` (their
+order, and a scan shift through the ECO's netlist), and no input of a flow or ECO stage.
 
 What ships
 ==========
@@ -61,15 +61,15 @@ Known weak points
 - The routed utilization is 53.9% against 54%, so more hold or repair buffers have about 40 um2 of room.
 - The drop analysis rests on the bump lattice in ``signoff/ogd_bumps.toml`` (1.58% at 1.25 ns, and 1.53% with the
   lattice at a 20 um phase) and on the SRAM power that its Liberty states. Other feed points need a new analysis.
-- The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer; only its
+- The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer. Only its
   obstructions follow the L.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - Cells are 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal.
 - Two control mutants survive (the context clear of the bin decoder's writeback, and the reset value of the point
-  merge's ``last_lane``); the bar of 14 of 20 is met with 18, but neither has a test that kills it yet.
-- The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation;
-  gate-level runs do not carry it.
-- The Liberty models cover the functional mode only; shift is timed by the standalone SDC of the shift mode.
+  merge's ``last_lane``). The bar of 14 of 20 is met with 18, but neither has a test that kills it yet.
+- The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
+  Gate-level runs do not carry it.
+- The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
 - ``eco/repair.tcl`` and ``flow/global_route.tcl`` still repeat three report lines, left as they are because both
   scripts key the signed-off build.
 

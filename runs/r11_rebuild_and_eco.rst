@@ -76,7 +76,7 @@ Its sign-off run gave::
 Frozen passed with 44 cells added, 50 resized (48 of them threshold swaps), none moved or removed and 270 nets
 rerouted. The drop with the bump lattice at a 20 um phase comes from ``signoff run --only ir`` on a copy of the
 configuration that includes feed points written by ``scripts/bump_sources.py --first 20`` into the build folder,
-with its own ``--out``; those feed points are not committed.
+with its own ``--out``. Those feed points are not committed.
 
 .. image:: r11_eco_ir_vdd.png
 .. image:: r11_eco_ir_vss.png

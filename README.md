@@ -12,8 +12,8 @@ AXI4-Stream. It is one flat block in ASAP7 with twelve 256x64 SRAMs, an L-shaped
 
 **Release 1.0.** Both revisions come from one `make signoff` run (r11) in a clean clone of commit `14d9ea7` on
 main, whose flow and ECO inputs are unchanged up to the release commit. That run exited with status 1 only because
-the ECO's detailed routing, built beside the 1.30 ns sign-off run, was killed for memory and routed again alone;
-the recipe now runs them one after the other. The release runs (`make signoff SIGNOFF_FLAGS=--release
+the ECO's detailed routing, built beside the 1.30 ns sign-off run, was killed for memory and routed again alone.
+The recipe now runs them one after the other. The release runs (`make signoff SIGNOFF_FLAGS=--release
 SIGNOFF_OUT=build/signoff/release` in the same clone, at `3727d80`) reran every sign-off and own check on
 those databases, rebuilt no stage, and exited with status 0.
 
@@ -43,7 +43,7 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | r11 |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | r11 |
 | Setup at SS | no miss at the period | +39.4 ps at 1.30 ns | +25.6 ps at 1.25 ns | r11 |
-| Hold at FF (TT, SS) | no miss; 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | r11 |
+| Hold at FF (TT, SS) | no miss, with 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | r11 |
 | ECO size | at most 4% of the frozen cells touched | . | 94 (0.11%): 44 added, 48 flavour-swapped, 2 resized, no clock buffer | r11 |
 | SLVT share | at most 32% (28% at 1.30 ns) | 0.09% (76 cells) | 0.15% (122 cells) | r11 |
 | Static IR drop, committed bumps | at most 2% per rail (aim 1.8%) | 1.23% VDD, 1.55% VSS | 1.25% VDD, 1.58% VSS | r11 |
@@ -67,15 +67,15 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
 - The routed utilization is 53.9% against 54%, so more hold or repair buffers have about 40 um2 of room.
 - The drop analysis rests on the bump lattice in `signoff/ogd_bumps.toml` (1.58% at 1.25 ns, and 1.53% with the
   lattice at a 20 um phase) and on the SRAM power that its Liberty states. Other feed points need a new analysis.
-- The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer; only its
+- The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer. Only its
   obstructions follow the L.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - Cells are 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal.
 - Two control mutants survive (the context clear of the bin decoder's writeback, and the reset value of the point
-  merge's `last_lane`); the bar of 14 of 20 is met with 18, but neither has a test that kills it yet.
-- The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation;
-  gate-level runs do not carry it.
-- The Liberty models cover the functional mode only; shift is timed by the standalone SDC of the shift mode.
+  merge's `last_lane`). The bar of 14 of 20 is met with 18, but neither has a test that kills it yet.
+- The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
+  Gate-level runs do not carry it.
+- The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
 - `eco/repair.tcl` and `flow/global_route.tcl` still repeat three report lines, left as they are because both
   scripts key the signed-off build.
 
@@ -109,7 +109,7 @@ bump feed points.
 | command | does |
 |---|---|
 | `make synth`, `make place` | synthesis, and the flow through detailed placement, into `build/ogd/` |
-| `make signoff` | the whole flow to GDS, the sign-off command and own checks at 1.30 ns, then the ECO, its sign-off and the views; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS, the sign-off command and own checks at 1.30 ns, then the ECO, its sign-off and the views (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views of both revisions (LEF, Liberty at SS and FF, standalone SDC, links to GDS, netlist and SPEF) and their check |
 | `make check_routed` | the floorplan check and the utilization on the routed layout |
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
