@@ -10,7 +10,7 @@ AXI4-Stream. It is one flat block in ASAP7 with twelve 256x64 SRAMs, an L-shaped
 
 ## Status
 
-**Release 1.0.** Both revisions come from one `make signoff` run (r11) in a clean clone of commit `14d9ea7` on
+**Release 1.0** (tag `v1.0`). Both revisions come from one `make signoff` run (r11) in a clean clone of commit `14d9ea7` on
 main, whose flow and ECO inputs are unchanged up to the release commit. That run exited with status 1 only because
 the ECO's detailed routing, built beside the 1.30 ns sign-off run, was killed for memory and routed again alone.
 The recipe now runs them one after the other. The release runs (`make signoff SIGNOFF_FLAGS=--release
