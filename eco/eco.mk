@@ -81,8 +81,7 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 
 # Scan shift through every chain of the ECO's netlist, whose hold buffers may sit on the chains
 eco_scan_shift: $(ECO_DIR)/final.v
-	python3 scripts/scan_shift_sim.py $(ECO_DIR)/final.v --chains $(REPORT_DIR)/scan_chains.txt \
-		--work $(ECO_DIR)/scan_shift
+	$(call scan_shift_run,$(ECO_DIR)/final.v,$(ECO_DIR)/scan_shift)
 
 eco_signoff: eco
 	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco

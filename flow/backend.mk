@@ -73,10 +73,12 @@ FINAL_VIEWS = $(BUILD_DIR)/final.v $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
 $(FINAL_VIEWS): $(BUILD_DIR)/final.odb
 	@test -s $@
 
+# Scan shift through every chain of a netlist ($(1)) in a work folder ($(2))
+scan_shift_run = python3 scripts/scan_shift_sim.py $(1) --chains $(REPORT_DIR)/scan_chains.txt --work $(2)
+
 # Scan shift through every chain of the final netlist
 scan_shift: $(BUILD_DIR)/final.v
-	python3 scripts/scan_shift_sim.py $(BUILD_DIR)/final.v --chains $(REPORT_DIR)/scan_chains.txt \
-		--work $(BUILD_DIR)/scan_shift
+	$(call scan_shift_run,$(BUILD_DIR)/final.v,$(BUILD_DIR)/scan_shift)
 
 # Scan chains of the final layout against the scan targets
 check_chains: $(BUILD_DIR)/final.def
