@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros pins power_grid scan global_place place image check_floorplan early bumps check_bumps \
-	signoff_ci ci test clean FORCE
+	prove_bin_order signoff_ci ci test clean FORCE
 
 BUILD_DIR  ?= build/$(DESIGN)$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
 REPORT_DIR  = $(BUILD_DIR)/reports
@@ -127,11 +127,17 @@ test: $(PLACED).odb
 early: $(PLACED).odb
 	signoff run signoff/ogd.toml --early $(PLACED).odb
 
+# Proof that the bins of a node fire in order, with prior clear at bin 0
+prove_bin_order:
+	@mkdir -p build/formal
+	sby --link -f -d build/formal/bin_order tb/ogd_bin_order.sby
+
 signoff_ci:
 	signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# CI: sign-off of the sources, the flow through placement, the early sign-off of the placed database, own checks
+# CI: sign-off of the sources, the bin order proof, the flow through placement, the early sign-off of the placed database, own checks
 ci: signoff_ci
+	$(MAKE) prove_bin_order
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check_floorplan

@@ -275,3 +275,63 @@ whose request had already crossed into the core may still take effect.
 
 Both ports accept their first transfer in the first cycle that their reset synchronizer releases,
 and not before.
+
+Verification
+============
+
+The testbench ``ogd_tb`` works through the ports alone. It streams the cases in ``tests/cases/``, which the case
+generator writes from the model, and checks every beat of the point stream against the model's points. Beats of
+different subtrees may interleave in any order, so the bench keeps one queue of expected points for each subtree
+and checks only the Morton order within it, together with ``tkeep``, ``tuser`` and ``tlast`` as the point stream
+section gives them. Each run resets both domains first, and the runs that stream whole cases end by reading the
+counters and ``ERROR`` through the register port. A watchdog fails a run in which no beat passes for too long.
+
+Test plan
+---------
+
+Each run is one entry of the bench list in ``design.json``.
+
+==================== ==========================================================================================
+run                  rule that it checks
+==================== ==========================================================================================
+workload             decoding of a surface-like workload (three slices, ``D`` 12, ``S`` 7), exact points, and
+                     the throughput of 450 nodes per 1,000 cycles, which the run prints as its figure
+unequal              lanes with different bit costs per node, so that the dealing beats follow consumption
+                     (dealing beats)
+stalls, seeds 1, 2   random pauses of the source and stalls of the sink, with beats held while stalled; segments
+                     with spare beats that the lane skips, a full last dealing run, a lane substream of length
+                     zero and one of more than 2,048 beats (lane substreams and segments)
+errors               one slice for each stream error, each followed by a slice that must decode exactly, with
+                     the ``ERROR`` and ``STATUS`` bits and their clearing (stream errors)
+core_reset           a core reset in mid-slice, during register accesses, and a beat offered in the first cycle
+                     after the release (resets and clocks)
+reg_reset            a register port reset in mid-access, and an access in the first cycle after the release
+                     (resets and clocks)
+registers            reset values, reads and writes, read-only and unmapped addresses, counters, ``CTRL.enable``
+                     in mid-slice, busy while the sink stalls, and the null beat of an empty slice (the register
+                     map of the interface page)
+subtrees             the map cleared at each subtree start, aliased words, and neighbors across subtrees at odd
+                     and even ``D-S`` (occupancy map)
+full_level           256 nodes on one depth, the most that a subtree may hold
+deep                 ``D`` 21 and ``S`` 14, roots at the edges of the coordinate range, and neighbors outside
+                     ``0`` to ``2^d - 1`` (context model)
+dense                full cubes, with all eight children at every depth (context model, point stream)
+==================== ==========================================================================================
+
+Mutants that no test can catch
+------------------------------
+
+Two mutants of the sign-off draw survive every run, and we keep them as survivors, with these reasons.
+
+The first inverts the load enable of context 29 in lane 0, so that context loads the written-back state of
+whichever other context was just updated. Context 29 is ``{000, 11, 10, 1}``, bin 0 with ``prior`` set. Bin 0 is
+the first bin of its node, so no earlier bin can have decoded as 1, and ``prior`` is always 0 there. The 16
+contexts of bin 0 with ``prior`` set are therefore never selected and never updated, and the bin decoder reads
+their states only into the candidate that ``prior`` does not pick. No stream can reach them. The proof of
+``make prove_bin_order`` takes a lane's controller and bin decoder with every other input free, and shows that
+the bins of every node fire in the order 0 to 7 and that ``prior`` is 0 at every bin 0.
+
+The second sets the point merge's ``last_lane`` to 1 instead of 0 at reset. That changes only which lane's beat
+leaves first when several lanes wait after a reset. The point stream lets beats of different subtrees interleave
+in any order and states no bound on how long a waiting lane is passed over, so a test that caught this mutant
+would reject a correct design.
