@@ -130,7 +130,7 @@ early: $(PLACED).odb
 # Proof that the bins of a node fire in order, with prior clear at bin 0
 prove_bin_order:
 	@mkdir -p build/formal
-	sby --link -f -d build/formal/bin_order tb/ogd_bin_order.sby
+	sby --link -f --prefix build/formal/bin_order tb/ogd_bin_order.sby
 
 signoff_ci:
 	signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
