@@ -1,6 +1,59 @@
 ==========================
-Diopside-OGD release 1.0
+Diopside-OGD release notes
 ==========================
+
+Release 1.0.1
+=============
+
+Release 1.0.1 changes tests, CI and documents only. The RTL, constraints, flow and ECO scripts are those of release
+1.0, so the layout of both revisions did not change. Both release runs took the r11 databases, and make rebuilt no
+stage, because no stage's inputs changed.
+
+What changed
+------------
+
+- The specification gains a verification section with the test plan, the rule that each bench run checks, and
+  the reasons that the two surviving mutants can't be caught.
+- ``make prove_bin_order`` proves that the bins of every node fire in the order 0 to 7 and that ``prior`` is 0 at
+  every bin 0, and CI runs it.
+- The bench, its runs and the test cases are unchanged. The mutant draw and its verdicts are those of 1.0.
+
+Release runs
+------------
+
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release_1_0_1`` ran in a clean clone of the
+release commit, tagged ``v1.0.1``, whose build folder held the r11 databases. It rebuilt no stage, reran both
+sign-off runs, each into its own folder, and every own check, and exited with status 0::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure but the simulation's run time equals that of release 1.0 (setup +39.398 ps and hold
++5.242 ps at 1.30 ns, setup +25.631 ps and hold +8.003 ps at 1.25 ns), so ``runs/signoff.csv`` is not renewed.
+
+Mutants that survive
+--------------------
+
+Both survivors of 1.0 remain, 18 of 20 control mutants are caught against a bar of 14, and neither can be
+caught by a correct test.
+
+- Mutant 95 changes only context 29 of lane 0, the context of bin 0 with ``prior`` set, 3 occupied facing
+  neighbors and 2 agreeing axes. Bin 0 is the first bin of a node, so ``prior`` is always 0 there, and the 16
+  contexts of bin 0 with ``prior`` set are never selected or updated. The sign-off command's own proof of this
+  mutant ends undecided, and ``make prove_bin_order`` proves the property that it rests on.
+- Mutant 98 resets the point merge's ``last_lane`` to 1 instead of 0, which changes only which waiting lane's
+  beat leaves first after a reset. The specification lets beats of different subtrees interleave in any order
+  and states no bound on how long a lane waits, so a test that caught it would reject a correct design.
+
+New weak point
+--------------
+
+The netlist keeps 10 contexts a lane that are never selected, those of bin 0 with ``prior`` set, which is 280
+flops with their load enables. The RTL is frozen, so they stay. Every other weak point of release 1.0 stands, with
+the survivors' entry replaced by the reasons above.
+
+Release 1.0
+===========
 
 Release 1.0 hands the octree geometry decoder ``ogd`` to chip integration as one flat hard block in two revisions
 of one floorplan: the 1.30 ns database, and the 1.25 ns database that a timing ECO makes from it. Both come from
@@ -9,7 +62,7 @@ tagged ``v1.0``, add the view scripts and change documents, run records and the 
 order, and a scan shift through the ECO's netlist), and no input of a flow or ECO stage.
 
 What ships
-==========
+----------
 
 The chip team receives the repository at the release commit and builds both revisions with ``make signoff``. The
 views are built by make and not committed.
@@ -31,7 +84,7 @@ kit's one extraction corner, and standalone constraints of each mode and corner.
 database serves which speed bin, and what the chip must provide.
 
 Figures
-=======
+-------
 
 ================================ ====================== ======================
 figure                           1.30 ns                1.25 ns
@@ -53,7 +106,7 @@ timing view are estimates. The ECO touched 44 cells by adding hold buffers, 48 b
 resizing, and no clock buffer. The throughput on the workload is 484 nodes per 1,000 cycles against 450.
 
 Known weak points
-=================
+-----------------
 
 - Hold at FF is +5.2 ps at 1.30 ns, just over the 5 ps kept for the chip's flat timing. The flow's own extraction
   read +4.9 ps on ``scan_in[11]``, whose scan flops get no extra repair uncertainty, unlike the functional port
@@ -74,7 +127,7 @@ Known weak points
   scripts key the signed-off build.
 
 Open items
-==========
+----------
 
 No item of either configuration is open, and ``signoff/pending`` is empty. The release runs (``signoff run
 --release`` on both configurations, each with its own output folder) gave::

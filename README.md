@@ -10,18 +10,19 @@ AXI4-Stream. It is one flat block in ASAP7 with twelve 256x64 SRAMs, an L-shaped
 
 ## Status
 
-**Release 1.0** (tag `v1.0`). Both revisions come from one `make signoff` run (r11) in a clean clone of commit `14d9ea7` on
-main, whose flow and ECO inputs are unchanged up to the release commit. That run exited with status 1 only because
-the ECO's detailed routing, built beside the 1.30 ns sign-off run, was killed for memory and routed again alone.
-The recipe now runs them one after the other. The release runs (`make signoff SIGNOFF_FLAGS=--release
-SIGNOFF_OUT=build/signoff/release` in the same clone, at `3727d80`) reran every sign-off and own check on
-those databases, rebuilt no stage, and exited with status 0.
+**Release 1.0.1** (tag `v1.0.1`). It changes tests, CI and documents only: the specification's verification
+section gives the test plan and the reasons that the two surviving mutants can't be caught, and `make
+prove_bin_order` proves the property behind one of them (runs/r12). The layout of both revisions is that of
+release 1.0. Both revisions come from one `make signoff` run (r11) in a clean clone of commit `14d9ea7` on main,
+and no input of a flow or ECO stage has changed since. The release runs of 1.0.1 (`make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_OUT=build/signoff/release_1_0_1` in a clean clone of the tagged commit, holding the
+r11 build) rebuilt no stage, reran every sign-off and own check on those databases, and exited with status 0.
 
 - **1.30 ns: signed off.** `signoff run signoff/ogd.toml` gave SIGNOFF PASS on the r11 database, and again with
-  `--release` (SIGNOFF PASS, record within 2%). Every own check passes on it.
+  `--release` for release 1.0 and for release 1.0.1 (SIGNOFF PASS, record 17 of 17). Every own check passes on it.
 - **1.25 ns: signed off.** The timing ECO in `eco/` (one round) touched 94 cells of the frozen database, and
-  `signoff run signoff/ogd_eco.toml` gave SIGNOFF PASS, and again with `--release` (record
-  within 2%). Every own check passes on it.
+  `signoff run signoff/ogd_eco.toml` gave SIGNOFF PASS, and again with `--release` for both releases (record 17
+  of 17). Every own check passes on it.
 
 `signoff/pending` is empty. The open and weak points are listed below. RTL freeze is at commit `8c15553`, the
 last commit that changed the RTL, and the outline fixed then (a 218.7 um box with a 95 um notch, derived in the
@@ -40,7 +41,7 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
 |---|---|---|---|---|
 | Workload throughput | at least 450 nodes per 1,000 cycles | 484 | 484 | r02, r11 |
 | Bench runs, gate-level runs | all pass | 16 of 16 items, 24 of 24 on the netlist | 24 of 24 on the netlist | r11 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | r11 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control, and no correct test can catch the two survivors | same RTL | r11, r12 |
 | Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | r11 |
 | Setup at SS | no miss at the period | +39.4 ps at 1.30 ns | +25.6 ps at 1.25 ns | r11 |
 | Hold at FF (TT, SS) | no miss, with 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | r11 |
@@ -71,8 +72,13 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
   obstructions follow the L.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - Cells are 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal.
-- Two control mutants survive (the context clear of the bin decoder's writeback, and the reset value of the point
-  merge's `last_lane`). The bar of 14 of 20 is met with 18, but neither has a test that kills it yet.
+- Two control mutants survive, and no stream can catch them (the verification section of the specification,
+  runs/r12). Mutant 95 changes only context 29 of lane 0, a context of bin 0 with `prior` set, which the context
+  rules never select. `make prove_bin_order` proves that `prior` is 0 at every bin 0, but the sign-off command's
+  own proof of the mutant stays undecided. Mutant 98 changes only which waiting lane's beat leaves first after a
+  reset, an order that the specification leaves free.
+- The netlist keeps 10 contexts a lane (280 flops in all, with their load enables) that are never selected: those
+  of bin 0 with `prior` set. The RTL is frozen, so they stay.
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
   Gate-level runs do not carry it.
 - The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
@@ -84,7 +90,7 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog of the block, one module per file, top `ogd` |
-| `tb/` | the self-checking testbench `ogd_tb` and the four-state reset bench |
+| `tb/` | the self-checking testbench `ogd_tb`, the four-state reset bench and the bin order proof |
 | `model/` | the Python reference model, the encoder and the case generator |
 | `tests/cases/` | test streams and expected points, generated by `model/make_cases.py` |
 | `constraints/` | SDC of the modes `func` and `shift` |
@@ -96,14 +102,14 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
 
 ## Tools
 
-The flow needs Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7
-platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. Sign-off is the machine's `signoff` command,
-which the project needs and does not contain. Only its verdict SIGNOFF PASS counts as signed off.
+The flow needs Yosys with `read_slang`, SymbiYosys with ABC, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3
+and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. Sign-off is the machine's
+`signoff` command, which the project needs and does not contain. Only its verdict SIGNOFF PASS counts as signed off.
 
 ## Commands
 
 The test command is `bash .ci/run`, which runs `make ci`: `signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement, `signoff run --early` on the placed database, the floorplan check and the check of the
+the bin order proof, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the check of the
 bump feed points.
 
 | command | does |
@@ -115,6 +121,7 @@ bump feed points.
 | `python3 model/make_cases.py` | regenerates `tests/cases/` |
 | `python3 model/test_model.py` | tests of the model |
 | `python3 scripts/fourstate_sim.py` | four-state reset check in Icarus |
+| `make prove_bin_order` | proof that the bins of every node fire in order, with `prior` clear at bin 0 |
 | `make scan_shift` | scan shift simulation through every chain of the final netlist |
 | `make check_chains` | scan chains of the final layout against the scan targets |
 | `make image`, `make routed_image` | pictures of the placed and routed layout in `runs/` |
