@@ -135,7 +135,8 @@ prove_bin_order:
 signoff_ci:
 	signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# CI: sign-off of the sources, the bin order proof, the flow through placement, the early sign-off of the placed database, own checks
+# CI: sign-off of the sources, the bin order proof, the flow through placement, the early sign-off of the placed
+# database, own checks
 ci: signoff_ci
 	$(MAKE) prove_bin_order
 	$(MAKE) place

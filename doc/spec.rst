@@ -331,7 +331,7 @@ their states only into the candidate that ``prior`` does not pick. No stream can
 ``make prove_bin_order`` takes a lane's controller and bin decoder with every other input free, and shows that
 the bins of every node fire in the order 0 to 7 and that ``prior`` is 0 at every bin 0.
 
-The second sets the point merge's ``last_lane`` to 1 instead of 0 at reset. That changes only which lane's beat
-leaves first when several lanes wait after a reset. The point stream lets beats of different subtrees interleave
-in any order and states no bound on how long a waiting lane is passed over, so a test that caught this mutant
-would reject a correct design.
+The second sets the point merge's ``last_lane`` to 1 instead of 0 at reset. That changes only the order in which
+waiting lanes are served after a reset, and every lane is still served in turn. The point stream lets beats of
+different subtrees interleave in any order and states no bound on how long a waiting lane is passed over, so a
+test that caught this mutant would reject a correct design.
