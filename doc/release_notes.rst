@@ -41,8 +41,8 @@ caught by a correct test.
   neighbors and 2 agreeing axes. Bin 0 is the first bin of a node, so ``prior`` is always 0 there, and the 16
   contexts of bin 0 with ``prior`` set are never selected or updated. The sign-off command's own proof of this
   mutant ends undecided, and ``make prove_bin_order`` proves the property that it rests on.
-- Mutant 98 resets the point merge's ``last_lane`` to 1 instead of 0, which changes only which waiting lane's
-  beat leaves first after a reset. The specification lets beats of different subtrees interleave in any order
+- Mutant 98 resets the point merge's ``last_lane`` to 1 instead of 0, which changes only the order in which
+  waiting lanes are served after a reset. The specification lets beats of different subtrees interleave in any order
   and states no bound on how long a lane waits, so a test that caught it would reject a correct design.
 
 New weak point

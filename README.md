@@ -75,8 +75,8 @@ sign-off run of r11, both built from `14d9ea7`. Throughput and the four-state ch
 - Two control mutants survive, and no stream can catch them (the verification section of the specification,
   runs/r12). Mutant 95 changes only context 29 of lane 0, a context of bin 0 with `prior` set, which the context
   rules never select. `make prove_bin_order` proves that `prior` is 0 at every bin 0, but the sign-off command's
-  own proof of the mutant stays undecided. Mutant 98 changes only which waiting lane's beat leaves first after a
-  reset, an order that the specification leaves free.
+  own proof of the mutant stays undecided. Mutant 98 changes only the order in which waiting lanes are served after
+  a reset, an order that the specification leaves free.
 - The netlist keeps 10 contexts a lane (280 flops in all, with their load enables) that are never selected: those
   of bin 0 with `prior` set. The RTL is frozen, so they stay.
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
@@ -109,8 +109,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap
 ## Commands
 
 The test command is `bash .ci/run`, which runs `make ci`: `signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants`,
-the bin order proof, the flow through placement, `signoff run --early` on the placed database, the floorplan check and the check of the
-bump feed points.
+the bin order proof, the flow through placement, `signoff run --early` on the placed database, the floorplan check
+and the check of the bump feed points.
 
 | command | does |
 |---|---|
