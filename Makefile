@@ -151,7 +151,10 @@ include flow/backend.mk
 # Timing ECO at 1.25 ns on the final database, and its sign-off
 include eco/eco.mk
 
-# Hand-off views of both revisions
+# Timing ECO at 1.20 ns on the final database, and its sign-off
+include eco/eco_833.mk
+
+# Hand-off views of the three revisions
 include flow/views.mk
 
 FORCE:

@@ -22,20 +22,24 @@ export ECO_DIR ECO_REPORT_DIR ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLVT_
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
 	@test -s $@
 
-# Functional constraints with the clock at the ECO's period. The copy lies in the build folder, so it sources
-# the common part from the constraints folder.
+# Functional constraints with the clock at an ECO's period, written into its folder ($(1)) from those of the frozen
+# design with the period that the setting $(2) gives. The copy lies in the build folder, so it sources the common
+# part from the constraints folder.
+define eco_sdc_rule
+$(1)/sdc.key: constraints/func.sdc FORCE
+	$$(call key,constraints/func.sdc,$(2))
+
+$(1)/func.sdc: $(1)/sdc.key
+	sed -e 's/^set clk_period [0-9.]*$$$$/set clk_period $$($(2))/' \
+		-e 's/^source \[file join \[file dirname \[info script\]\] common.sdc\]$$$$/source constraints\/common.sdc/' \
+		constraints/func.sdc > $$@.new
+	grep -qx 'set clk_period $$($(2))' $$@.new
+	grep -qx 'source constraints/common.sdc' $$@.new
+	mv $$@.new $$@
+endef
+
+$(eval $(call eco_sdc_rule,$(ECO_DIR),ECO_PERIOD_PS))
 eco_sdc: $(ECO_SDC)
-
-$(ECO_DIR)/sdc.key: constraints/func.sdc FORCE
-	$(call key,constraints/func.sdc,ECO_PERIOD_PS)
-
-$(ECO_SDC): $(ECO_DIR)/sdc.key
-	sed -e 's/^set clk_period [0-9.]*$$/set clk_period $(ECO_PERIOD_PS)/' \
-		-e 's/^source \[file join \[file dirname \[info script\]\] common.sdc\]$$/source constraints\/common.sdc/' \
-		constraints/func.sdc > $@.new
-	grep -qx 'set clk_period $(ECO_PERIOD_PS)' $@.new
-	grep -qx 'source constraints/common.sdc' $@.new
-	mv $@.new $@
 
 # One OpenROAD stage of the ECO: the script eco/SCRIPT.tcl writes the database DATABASE.odb
 define eco_stage
@@ -83,5 +87,6 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 eco_scan_shift: $(ECO_DIR)/final.v
 	$(call scan_shift_run,$(ECO_DIR)/final.v,$(ECO_DIR)/scan_shift)
 
-eco_signoff: eco
-	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco
+# The sign-off run waits for the ECO's database, not for its own limits check.
+eco_signoff: $(ECO_VIEWS) $(ECO_SDC)
+	signoff run signoff/ogd_eco.toml -D build=$(BUILD_DIR) $(ECO_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco

@@ -101,23 +101,34 @@ eco_room: $(BUILD_DIR)/final.odb
 check_routed: $(BUILD_DIR)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --lef $(LEFS)
 
-# Sign-off of the final layout, then our own checks. Every check runs, and any failure fails the target. The ECO's
-# detailed routing and a sign-off run do not fit in 47 GB side by side (r11), so the ECO is built afterwards.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, and a release run takes SIGNOFF_FLAGS=--release with a
-# SIGNOFF_OUT of its own.
-SIGNOFF_FLAGS ?=
-SIGNOFF_OUT   ?= build/signoff
+# Sign-off of the final layout, then our own checks, then the same for the 1.25 ns and the 1.20 ns ECO. Every check
+# runs, and any failure fails the target: a revision's failed own check does not keep the sign-off command from the
+# next revision. The ECO's detailed routing and a sign-off run do not fit in 47 GB side by side (r11), so the ECOs
+# are built afterwards, one after the other. Each revision takes its own sign-off flags, which default to
+# SIGNOFF_FLAGS: --record renews runs/signoff.csv, and a release run takes --release with a SIGNOFF_OUT of its own.
+SIGNOFF_FLAGS        ?=
+OGD_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
+ECO_SIGNOFF_FLAGS    ?= $(SIGNOFF_FLAGS)
+ECO833_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_OUT          ?= build/signoff
 
 signoff: $(FINAL_VIEWS)
 	status=0; \
-	signoff run signoff/ogd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd || status=1; \
+	signoff run signoff/ogd.toml $(OGD_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_routed || status=1; \
 	$(MAKE) check_chains || status=1; \
 	$(MAKE) check_bumps || status=1; \
 	$(MAKE) eco_room || status=1; \
+	$(MAKE) eco || status=1; \
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) eco_scan_shift || status=1; \
+	$(MAKE) eco_833 || status=1; \
+	$(MAKE) eco_833_signoff || status=1; \
+	$(MAKE) eco_833_scan_shift || status=1; \
+	$(MAKE) eco_833_routed || status=1; \
+	$(MAKE) eco_833_chains || status=1; \
+	$(MAKE) eco_833_drop_phase || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status

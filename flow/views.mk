@@ -1,10 +1,11 @@
-# Hand-off views of both revisions, and our own check of them
+# Hand-off views of the three revisions, and our own check of them
 
 # Each revision's views lie beside its final database. The GDS, netlist and parasitics are the ones that the
 # finish stage writes, linked under the design's name. The kit's extraction rules give one corner (typical), so
 # one SPEF serves the slow and the fast timing.
 VIEWS_DIR     ?= $(BUILD_DIR)/views
 ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+ECO833_VIEWS_DIR ?= $(ECO833_DIR)/views
 VIEW_MODES     = func shift
 VIEW_CORNERS   = slow fast
 # Sessions side by side, each about 1.6 GB
@@ -100,11 +101,15 @@ endef
 
 $(eval $(call revision_views,$(VIEWS_DIR),$(BUILD_DIR),constraints/func.sdc,final))
 $(eval $(call revision_views,$(ECO_VIEWS_DIR),$(ECO_DIR),$(ECO_SDC),eco))
+$(eval $(call revision_views,$(ECO833_VIEWS_DIR),$(ECO833_DIR),$(ECO833_SDC),eco_833))
 
-# Views of both revisions, then the check of each
+# Views of the three revisions, then the check of each. A revision whose views fail to build does not keep the
+# others from their check.
 views:
-	$(MAKE) -j$(VIEW_JOBS) $(call view_files,$(VIEWS_DIR)) $(call view_files,$(ECO_VIEWS_DIR))
 	status=0; \
+	$(MAKE) -k -j$(VIEW_JOBS) $(call view_files,$(VIEWS_DIR)) $(call view_files,$(ECO_VIEWS_DIR)) \
+		$(call view_files,$(ECO833_VIEWS_DIR)) || status=1; \
 	$(MAKE) --no-print-directory check_views_final || status=1; \
 	$(MAKE) --no-print-directory check_views_eco || status=1; \
+	$(MAKE) --no-print-directory check_views_eco_833 || status=1; \
 	exit $$status

@@ -1,0 +1,104 @@
+# Timing ECO of ogd at 1.20 ns (the 833 MHz grade) on the frozen final database, in its own folder, and its checks.
+# It shares the constraint copy and the routing, finish and limit scripts with the 1.25 ns ECO, which it leaves as
+# it is: its folder, its settings and its stage keys.
+
+ECO833_DIR       = $(BUILD_DIR)/eco_833
+ECO833_SDC       = $(ECO833_DIR)/func.sdc
+ECO833_PERIOD_PS = 1200
+
+# Repair, in ps. The 1.25 ns ECO's slack at global route agreed with sign-off's within 0.4 ps in r09 and r11,
+# since only the nets of changed cells are estimated and those are short. The 25 ps margin of that ECO would work
+# on every path that fails at 1.175 ns, whose cells are 4.97% of the frozen ones, over the touch limit. A margin
+# of 5 ps covers ten times the measured disagreement. Hold keeps the 1.25 ns ECO's margin, which left +8.0 ps at
+# FF at sign-off.
+ECO833_SETUP_MARGIN = 5
+ECO833_HOLD_MARGIN  = 8
+
+# The settings that the ECO scripts read, for a recipe of this ECO
+ECO833_ENV = ECO_DIR=$(ECO833_DIR) ECO_REPORT_DIR=$(ECO833_DIR)/reports ECO_SDC=$(ECO833_SDC) \
+	ECO_PERIOD_PS=$(ECO833_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO833_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO833_HOLD_MARGIN)
+
+.PHONY: eco_833 eco_833_sdc eco_833_repair eco_833_route eco_833_finish eco_833_scan_shift eco_833_routed \
+	eco_833_chains eco_833_drop_phase eco_833_signoff eco_833_paths
+
+$(eval $(call eco_sdc_rule,$(ECO833_DIR),ECO833_PERIOD_PS))
+eco_833_sdc: $(ECO833_SDC)
+
+# One OpenROAD stage of this ECO: the script eco/SCRIPT.tcl writes the database DATABASE.odb
+define eco_833_stage
+$(1): $(ECO833_DIR)/$(3).odb
+
+$(ECO833_DIR)/$(2).key: $($(1)_INPUTS) flow/kit.tcl eco/changes.tcl $($(1)_SCRIPTS) FORCE
+	$$(call key,$($(1)_INPUTS) flow/kit.tcl eco/changes.tcl $($(1)_SCRIPTS),$(KIT_SETTINGS) $($(1)_SETTINGS))
+
+$(ECO833_DIR)/$(3).odb: $(ECO833_DIR)/$(2).key
+	@mkdir -p $(ECO833_DIR)/logs $(ECO833_DIR)/reports
+	$(ECO833_ENV) $(OPENROAD) $(lastword $($(1)_SCRIPTS)) > $(ECO833_DIR)/logs/$(3).log 2>&1 || \
+		{ tail -n 40 $(ECO833_DIR)/logs/$(3).log; exit 1; }
+	@grep -E "^(start at|after|at global route|frozen layout|cells touched|SLVT|nets routed|routing violations|minutes|flavour|cells:)" \
+		$(ECO833_DIR)/logs/$(3).log || true
+endef
+
+eco_833_repair_INPUTS   = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(ECO833_SDC) constraints/common.sdc flow/port_skew.tcl
+eco_833_repair_SCRIPTS  = eco/round.tcl eco/repair_833.tcl
+eco_833_repair_SETTINGS = DONT_USE FILL_CELLS TAP_CELL ECO833_PERIOD_PS ECO833_SETUP_MARGIN ECO833_HOLD_MARGIN \
+	SRAM_HOLD_UNCERTAINTY PORT_HOLD_UNCERTAINTY ECO_TOUCH_MAX_PCT ECO_SLVT_MAX_PCT ROUTING_ADJUSTMENT DIE_SIZE NOTCH_SIZE \
+	CORE_MARGIN UTILIZATION_MAX MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
+
+eco_833_route_INPUTS   = $(ECO833_DIR)/1_repaired.odb
+eco_833_route_SCRIPTS  = eco/route.tcl
+eco_833_route_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
+
+eco_833_finish_INPUTS   = $(ECO833_DIR)/2_routed.odb flow/final.tcl flow/stream.py
+eco_833_finish_SCRIPTS  = eco/finish.tcl
+eco_833_finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
+
+$(eval $(call eco_833_stage,eco_833_repair,repair,1_repaired))
+$(eval $(call eco_833_stage,eco_833_route,route,2_routed))
+$(eval $(call eco_833_stage,eco_833_finish,finish,final))
+
+ECO833_VIEWS = $(ECO833_DIR)/final.v $(ECO833_DIR)/final.def $(ECO833_DIR)/final.gds $(ECO833_DIR)/final.spef
+
+$(ECO833_VIEWS): $(ECO833_DIR)/final.odb
+	@test -s $@
+
+# Cells touched by kind against the frozen database, SLVT share, and timing at 1.20 ns on the ECO's own extraction
+eco_833: $(ECO833_VIEWS) $(ECO833_SDC)
+	$(ECO833_ENV) $(OPENROAD) eco/check.tcl > $(ECO833_DIR)/logs/check.log 2>&1; status=$$?; \
+	grep -E "^(cells touched|SLVT|setup|hold|failing|electrical|eco)" $(ECO833_DIR)/logs/check.log || \
+		tail -n 20 $(ECO833_DIR)/logs/check.log; \
+	exit $$status
+
+# Scan shift through every chain of the ECO's netlist
+eco_833_scan_shift: $(ECO833_DIR)/final.v
+	$(call scan_shift_run,$(ECO833_DIR)/final.v,$(ECO833_DIR)/scan_shift)
+
+# Floorplan targets and utilization of the L core on the ECO's routed layout, fill counted as free area
+eco_833_routed: $(ECO833_DIR)/final.def
+	python3 scripts/check_floorplan.py $(ECO833_DIR)/final.def --lef $(LEFS)
+
+# Scan chains of the ECO's layout against the scan targets
+eco_833_chains: $(ECO833_DIR)/final.def
+	python3 scripts/check_floorplan.py $(ECO833_DIR)/final.def --lef $(LEFS) --chains $(REPORT_DIR)/scan_chains.txt
+
+# Static drop of the ECO's layout with the bump lattice at a 20 um phase, which the chip has not promised: the
+# sign-off command's drop check alone, on feed points written into the build folder
+ECO833_PHASE_BUMPS = $(ECO833_DIR)/bumps_phase20.toml
+
+eco_833_drop_phase: $(ECO833_DIR)/final.odb
+	python3 scripts/bump_sources.py $(PLACED_DEF) --pitch $(BUMP_PITCH) --first 20 --out $(ECO833_PHASE_BUMPS)
+	signoff run signoff/ogd_eco_833.toml -D build=$(BUILD_DIR) -D bumps=$(ECO833_PHASE_BUMPS) --only ir \
+		--out $(SIGNOFF_OUT)/ogd_eco_833_phase20
+
+eco_833_signoff: $(ECO833_VIEWS) $(ECO833_SDC)
+	signoff run signoff/ogd_eco_833.toml -D build=$(BUILD_DIR) $(ECO833_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco_833
+
+# Paths below the repair margin at 1.20 ns on the frozen database, grouped by their registers
+eco_833_paths: $(BUILD_DIR)/final.odb $(ECO833_SDC)
+	@mkdir -p $(ECO833_DIR)/reports $(ECO833_DIR)/logs
+	ECO_PATHS_DB=$(BUILD_DIR)/final.odb ECO_PATHS_SPEF=$(BUILD_DIR)/final.spef ECO_PATHS_SDC=$(ECO833_SDC) \
+		ECO_PERIOD_PS=$(ECO833_PERIOD_PS) ECO_PATHS_MARGIN=$(ECO833_SETUP_MARGIN) \
+		ECO_PATHS_REPORT=$(ECO833_DIR)/reports/frozen_paths.txt \
+		$(OPENROAD) flow/eco_paths.tcl > $(ECO833_DIR)/logs/frozen_paths.log 2>&1 || \
+		{ tail -n 20 $(ECO833_DIR)/logs/frozen_paths.log; exit 1; }
+	head -n 1 $(ECO833_DIR)/reports/frozen_paths.txt

@@ -1,0 +1,85 @@
+# Timing repair of ogd at 1.20 ns on the frozen final database, judged at global route. The start cells are
+# listed from the frozen 1.30 ns database, so every count is against it.
+#
+# Round 1 repairs as the 1.25 ns ECO does (threshold swaps and sizing first, buffering only where a path stays
+# short, then hold), with a setup margin of its own and the area that it adds checked against the utilization
+# limit of the L core.
+source [file join [file dirname [info script]] .. flow kit.tcl]
+source [file join [file dirname [info script]] changes.tcl]
+source [file join [file dirname [info script]] round.tcl]
+source [file join [file dirname [info script]] .. flow port_skew.tcl]
+
+set build_dir $::env(BUILD_DIR)
+set eco_dir $::env(ECO_DIR)
+set report_dir $::env(ECO_REPORT_DIR)
+set skipped [concat $::env(FILL_CELLS) $::env(TAP_CELL)]
+set started [clock seconds]
+
+read_db [file join $build_dir final.odb]
+set block [ord::get_db_block]
+
+# Frozen cells, the nets on each, and the utilization of the frozen layout with its fill left out
+write_start [file join $eco_dir start_cells.txt] $::env(FILL_CELLS)
+set start [read_start [file join $eco_dir start_cells.txt]]
+set start_nets [start_cell_nets]
+set start_area [used_area]
+report_utilization "frozen layout" $start_area $start_area
+
+remove_fillers
+
+# Timing at 1.20 ns on the parasitics that the flow extracted from the frozen database
+read_libraries {slow fast}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use_cells
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $build_dir final.spef]
+}
+report_slack "start at $::env(ECO_PERIOD_PS) ps, flow extraction"
+puts "minutes: [expr {([clock seconds] - $started) / 60}] to read"
+
+global_route -start_incremental
+
+set margin $::env(ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $margin -sequence "vt_swap sizeup"
+report_slack "after swaps and sizing"
+report_utilization "after swaps and sizing" $start_area [used_area]
+if {[sta::worst_slack_cmd max] * 1e12 < $margin} {
+  repair_timing -setup -setup_margin $margin
+  report_slack "after buffering"
+  report_utilization "after buffering" $start_area [used_area]
+}
+
+# Hold as in the flow, with the shift paths released and the SRAM and port register clock pins given more hold
+# uncertainty
+unset_case_analysis [get_ports scan_en]
+set_repair_hold_uncertainty
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+unset_repair_hold_uncertainty
+report_slack "after hold repair"
+report_utilization "after hold repair" $start_area [used_area]
+puts "minutes: [expr {([clock seconds] - $started) / 60}] to repair"
+
+place_changed_cells $start
+set rewired [reroute_changed_nets $start $start_nets]
+puts "nets routed again: [llength $rewired]"
+
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
+report_slack "at global route, flow extraction on the nets left alone"
+puts "minutes: [expr {([clock seconds] - $started) / 60}] to route globally"
+write_round_reports $report_dir repair
+
+# Limits, before the hour of detailed routing
+set errors [judge_changes $start $skipped $::env(ECO_TOUCH_MAX_PCT) $::env(ECO_SLVT_MAX_PCT)]
+lappend errors {*}[judge_utilization $start_area [used_area]]
+if {[llength $errors]} {
+  puts "eco repair: FAIL: [join $errors {; }]"
+  exit 1
+}
+
+write_db [file join $eco_dir 1_repaired.odb]
