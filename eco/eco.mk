@@ -41,18 +41,19 @@ endef
 $(eval $(call eco_sdc_rule,$(ECO_DIR),ECO_PERIOD_PS))
 eco_sdc: $(ECO_SDC)
 
-# One OpenROAD stage of the ECO: the script eco/SCRIPT.tcl writes the database DATABASE.odb
-define eco_stage
-$(1): $(ECO_DIR)/$(3).odb
+# One OpenROAD stage of an ECO in the folder $(1): make target $(2), key $(3).key, database $(4).odb. Its scripts
+# are $(2)_SCRIPTS, of which the last runs, with the settings $(5) in front of the command.
+define eco_stage_in
+$(2): $(1)/$(4).odb
 
-$(ECO_DIR)/$(2).key: $($(1)_INPUTS) flow/kit.tcl eco/changes.tcl eco/$(2).tcl FORCE
-	$$(call key,$($(1)_INPUTS) flow/kit.tcl eco/changes.tcl eco/$(2).tcl,$(KIT_SETTINGS) $($(1)_SETTINGS))
+$(1)/$(3).key: $$($(2)_INPUTS) flow/kit.tcl eco/changes.tcl $$($(2)_SCRIPTS) FORCE
+	$$(call key,$$($(2)_INPUTS) flow/kit.tcl eco/changes.tcl $$($(2)_SCRIPTS),$(KIT_SETTINGS) $$($(2)_SETTINGS))
 
-$(ECO_DIR)/$(3).odb: $(ECO_DIR)/$(2).key
-	@mkdir -p $(ECO_LOG_DIR) $(ECO_REPORT_DIR)
-	$(OPENROAD) eco/$(2).tcl > $(ECO_LOG_DIR)/$(3).log 2>&1 || { tail -n 40 $(ECO_LOG_DIR)/$(3).log; exit 1; }
-	@grep -E "^(start at|after|at global route|cells touched|SLVT|nets routed|routing violations|minutes|flavour|cells:)" \
-		$(ECO_LOG_DIR)/$(3).log || true
+$(1)/$(4).odb: $(1)/$(3).key
+	@mkdir -p $(1)/logs $(1)/reports
+	$(5) $(OPENROAD) $$(lastword $$($(2)_SCRIPTS)) > $(1)/logs/$(4).log 2>&1 || { tail -n 40 $(1)/logs/$(4).log; exit 1; }
+	@grep -E "^(start at|after|at global route|frozen layout|cells touched|SLVT|nets routed|routing violations|minutes|flavour|cells:)" \
+		$(1)/logs/$(4).log || true
 endef
 
 eco_repair_INPUTS   = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(ECO_SDC) constraints/common.sdc flow/port_skew.tcl
@@ -66,9 +67,13 @@ eco_route_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CL
 eco_finish_INPUTS   = $(ECO_DIR)/2_routed.odb flow/final.tcl flow/stream.py
 eco_finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
 
-$(eval $(call eco_stage,eco_repair,repair,1_repaired))
-$(eval $(call eco_stage,eco_route,route,2_routed))
-$(eval $(call eco_stage,eco_finish,finish,final))
+eco_repair_SCRIPTS = eco/repair.tcl
+eco_route_SCRIPTS  = eco/route.tcl
+eco_finish_SCRIPTS = eco/finish.tcl
+
+$(eval $(call eco_stage_in,$(ECO_DIR),eco_repair,repair,1_repaired))
+$(eval $(call eco_stage_in,$(ECO_DIR),eco_route,route,2_routed))
+$(eval $(call eco_stage_in,$(ECO_DIR),eco_finish,finish,final))
 
 # The finish stage writes the views and the extracted parasitics beside its database.
 ECO_VIEWS = $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/final.spef

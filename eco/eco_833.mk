@@ -24,21 +24,6 @@ ECO833_ENV = ECO_DIR=$(ECO833_DIR) ECO_REPORT_DIR=$(ECO833_DIR)/reports ECO_SDC=
 $(eval $(call eco_sdc_rule,$(ECO833_DIR),ECO833_PERIOD_PS))
 eco_833_sdc: $(ECO833_SDC)
 
-# One OpenROAD stage of this ECO: the script eco/SCRIPT.tcl writes the database DATABASE.odb
-define eco_833_stage
-$(1): $(ECO833_DIR)/$(3).odb
-
-$(ECO833_DIR)/$(2).key: $($(1)_INPUTS) flow/kit.tcl eco/changes.tcl $($(1)_SCRIPTS) FORCE
-	$$(call key,$($(1)_INPUTS) flow/kit.tcl eco/changes.tcl $($(1)_SCRIPTS),$(KIT_SETTINGS) $($(1)_SETTINGS))
-
-$(ECO833_DIR)/$(3).odb: $(ECO833_DIR)/$(2).key
-	@mkdir -p $(ECO833_DIR)/logs $(ECO833_DIR)/reports
-	$(ECO833_ENV) $(OPENROAD) $(lastword $($(1)_SCRIPTS)) > $(ECO833_DIR)/logs/$(3).log 2>&1 || \
-		{ tail -n 40 $(ECO833_DIR)/logs/$(3).log; exit 1; }
-	@grep -E "^(start at|after|at global route|frozen layout|cells touched|SLVT|nets routed|routing violations|minutes|flavour|cells:)" \
-		$(ECO833_DIR)/logs/$(3).log || true
-endef
-
 eco_833_repair_INPUTS   = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(ECO833_SDC) constraints/common.sdc flow/port_skew.tcl
 eco_833_repair_SCRIPTS  = eco/round.tcl eco/repair_833.tcl
 eco_833_repair_SETTINGS = DONT_USE FILL_CELLS TAP_CELL ECO833_PERIOD_PS ECO833_SETUP_MARGIN ECO833_HOLD_MARGIN \
@@ -53,9 +38,9 @@ eco_833_finish_INPUTS   = $(ECO833_DIR)/2_routed.odb flow/final.tcl flow/stream.
 eco_833_finish_SCRIPTS  = eco/finish.tcl
 eco_833_finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
 
-$(eval $(call eco_833_stage,eco_833_repair,repair,1_repaired))
-$(eval $(call eco_833_stage,eco_833_route,route,2_routed))
-$(eval $(call eco_833_stage,eco_833_finish,finish,final))
+$(eval $(call eco_stage_in,$(ECO833_DIR),eco_833_repair,repair,1_repaired,$(ECO833_ENV)))
+$(eval $(call eco_stage_in,$(ECO833_DIR),eco_833_route,route,2_routed,$(ECO833_ENV)))
+$(eval $(call eco_stage_in,$(ECO833_DIR),eco_833_finish,finish,final,$(ECO833_ENV)))
 
 ECO833_VIEWS = $(ECO833_DIR)/final.v $(ECO833_DIR)/final.def $(ECO833_DIR)/final.gds $(ECO833_DIR)/final.spef
 
