@@ -135,9 +135,11 @@ prove_bin_order:
 signoff_ci:
 	signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# CI: sign-off of the sources, the bin order proof, the flow through placement, the early sign-off of the placed
-# database, own checks
+# CI: sign-off of the sources, the ECO configurations read, the bin order proof, the flow through placement, the
+# early sign-off of the placed database, own checks
 ci: signoff_ci
+	signoff validate signoff/ogd_eco.toml
+	signoff validate signoff/ogd_eco_833.toml
 	$(MAKE) prove_bin_order
 	$(MAKE) place
 	$(MAKE) early

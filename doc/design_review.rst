@@ -177,3 +177,64 @@ below changed the design.
        a block a few ps worse than the block alone.
      - Flow hold repair at a 10 ps margin, ECO hold repair at 8 ps on the flow's extraction.
      - Sign-off's slack check in r11 at both periods (at least +5 ps at FF).
+
+Review of the 1.20 ns speed grade plan
+======================================
+
+The plan of the 1.20 ns revision (release 1.1) was read against the r11 database and the rules of the timing ECO
+before its first round. Four faults were found in it, and each was fixed in the plan as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 35 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - The routed utilization is 53.9% against the 54% limit, about 40 um2 of room or 550 BUFx2. A round that
+       swaps 1,000 to 2,000 cells to SLVT also speeds short paths at FF and can need more hold buffers than
+       that (r11 needed about 1,400 for 2.8 ps of hold), so the 1.20 ns layout passes its touch limit and
+       exceeds 54%, and no check of the new revision reads its utilization.
+     - The repair prints the cell area that each step adds against the room and fails at global route above
+       54%. The floorplan check with the utilization runs on the 1.20 ns routed layout in ``make signoff``
+       (``make eco_833_routed``), area added is a column of the rounds table, and rounds prefer changes that cost
+       no area.
+     - ``make eco_833_routed`` on the 1.20 ns layout in r13, and the area column of the ECO rounds table.
+   * - E2
+     - medium
+     - The 1.25 ns ECO repairs every path below its 25 ps setup margin, so at 1.20 ns it would work on the
+       paths that fail at 1.175 ns. Interpolating the 2,231 cells on failing paths at 1.20 ns and 5,887 at
+       1.15 ns gives 3,600 to 4,100 cells, over the 3,326 allowed, before hold buffers.
+     - ``make eco_room ECO_PERIOD_PS=1175`` measures the room at 1.175 ns, and the 1.20 ns ECO's setup margin
+       is 5 ps, set from the agreement of the ECO's slack with sign-off's (within 0.4 ps in r09 and r11), with
+       the reason beside it in ``eco/eco_833.mk``. Touches are counted as speed-ups, hold buffers and clock
+       buffers.
+     - ``make eco_room`` at 1.175 ns in r13 (4,133 cells, 4.97%), and the touch counts of every round in the
+       rounds table.
+   * - E3
+     - medium
+     - The worst path's 53 ps between launch and capture clock carries the 5% derates, and the real imbalance
+       is about 25 ps. A capture push of 30 ps at SS costs about 17 ps of hold at FF on every path into the flop,
+       its scan input in shift included, where the frozen worst hold at FF is +5.2 ps, and the plan checked
+       hold only on paths that a swap speeds up.
+     - Skew is planned from arrivals without derates (``make eco_833_paths`` prints both). A round that moves a
+       clock checks hold at FF in both modes on every flop whose clock moves, pushes before its hold repair,
+       and keeps ``clock_tree`` in the frozen keep list with new clock buffers under ``except``.
+     - Sign-off's hold at FF in both modes and its frozen check on each round (r13).
+   * - E4
+     - medium
+     - If three rounds miss 1.20 ns, the miss is listed. Under ``--release`` a listed row still fails, so a
+       single ``make signoff`` with ``--release`` exits 1, and a recipe whose sign-off waits for the ECO's own
+       check never starts the sign-off run at all.
+     - ``make signoff`` takes sign-off flags for each configuration (``OGD_SIGNOFF_FLAGS``,
+       ``ECO_SIGNOFF_FLAGS``, ``ECO833_SIGNOFF_FLAGS``), and an ECO's sign-off run waits for its database, not for
+       its own check.
+     - The release run of 1.1.
+
+Also found: ``eco/repair.tcl`` lists the start cells from the database that it reads, so rounds started from the
+1.25 ns ECO's database would not count its 94 touches against the frozen database. The 1.20 ns rounds start from
+the frozen database, which their repair lists.

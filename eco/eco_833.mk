@@ -19,7 +19,7 @@ ECO833_ENV = ECO_DIR=$(ECO833_DIR) ECO_REPORT_DIR=$(ECO833_DIR)/reports ECO_SDC=
 	ECO_PERIOD_PS=$(ECO833_PERIOD_PS) ECO_SETUP_MARGIN=$(ECO833_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO833_HOLD_MARGIN)
 
 .PHONY: eco_833 eco_833_sdc eco_833_repair eco_833_route eco_833_finish eco_833_scan_shift eco_833_routed \
-	eco_833_chains eco_833_drop_phase eco_833_signoff eco_833_paths
+	eco_833_chains eco_833_drop_phase eco_833_signoff eco_833_paths eco_833_image
 
 $(eval $(call eco_sdc_rule,$(ECO833_DIR),ECO833_PERIOD_PS))
 eco_833_sdc: $(ECO833_SDC)
@@ -87,3 +87,10 @@ eco_833_paths: $(BUILD_DIR)/final.odb $(ECO833_SDC)
 		$(OPENROAD) flow/eco_paths.tcl > $(ECO833_DIR)/logs/frozen_paths.log 2>&1 || \
 		{ tail -n 20 $(ECO833_DIR)/logs/frozen_paths.log; exit 1; }
 	head -n 1 $(ECO833_DIR)/reports/frozen_paths.txt
+
+# Picture of the ECO's routed layout
+ECO833_ROUTED_IMAGE = runs/ogd_eco_833_routed.png
+
+eco_833_image: $(ECO833_DIR)/final.def flow/image.py
+	klayout -b -r flow/image.py -rd kind=routed -rd design=$(ECO833_DIR)/final.def -rd image=$(ECO833_ROUTED_IMAGE) \
+		-rd size=600 -rd lefs="$(LEFS)"

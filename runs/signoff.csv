@@ -29,3 +29,18 @@ ogd_eco,setup_slack_ns,0.025631
 ogd_eco,synth_cells,82000
 ogd_eco,timed_endpoints,58269
 ogd_eco,wire_length_um,483121
+ogd_eco_833,bench_cycles,39265
+ogd_eco_833,bench_nodes_per_kcycle,484
+ogd_eco_833,cell_area_um2,11871.1
+ogd_eco_833,core_area_um2,46889.6
+ogd_eco_833,die_area_um2,47829.7
+ogd_eco_833,excepted_endpoints,362
+ogd_eco_833,exceptions,12
+ogd_eco_833,hold_slack_ns,0.008005
+ogd_eco_833,max_delays_ns,11.2
+ogd_eco_833,period_ns,1.2
+ogd_eco_833,power_mw,94.058
+ogd_eco_833,setup_slack_ns,0.004716
+ogd_eco_833,synth_cells,82000
+ogd_eco_833,timed_endpoints,58269
+ogd_eco_833,wire_length_um,483108
