@@ -9,26 +9,41 @@ and what it can rely on.
 Revisions
 =========
 
-The block comes in two revisions from one floorplan. The 1.25 ns revision is the 1.30 ns database with a timing
-ECO applied by the scripts in ``eco/``, so its pins, outline, grid and clock tree are those of the 1.30 ns one.
+The block comes in three revisions from one floorplan and one netlist function. The 1.25 ns and the 1.20 ns
+revisions are each the 1.30 ns database with a timing ECO applied, by the scripts in ``eco/`` (``eco/repair.tcl``
+for 1.25 ns, ``eco/repair_833.tcl`` for 1.20 ns), so their pins, outline, grid and clock tree are those of the
+1.30 ns one. Each ECO starts from the 1.30 ns database, so the two faster revisions do not build on each other.
 
-=========== ============================ ============ ================================ ==============
-revision    database                     ``clk``      speed bin                        power at TT
-=========== ============================ ============ ================================ ==============
-1.30 ns     ``build/ogd/final.odb``      770 MHz      every part                       89.8 mW
-1.25 ns     ``build/ogd/eco/final.odb``  800 MHz      parts that meet 800 MHz          91.8 mW
-=========== ============================ ============ ================================ ==============
+=========== ================================ ============ ================================ ==============
+revision    database                         ``clk``      speed bin                        power at TT
+=========== ================================ ============ ================================ ==============
+1.30 ns     ``build/ogd/final.odb``          770 MHz      every part                       89.8 mW
+1.25 ns     ``build/ogd/eco/final.odb``      800 MHz      parts that meet 800 MHz          91.8 mW
+1.20 ns     ``build/ogd/eco_833/final.odb``  833 MHz      parts that meet 833 MHz          94.1 mW
+=========== ================================ ============ ================================ ==============
 
-Power is that of the testbench's workload run on the netlist at the typical corner, with the SRAMs taking about
-two thirds of it. Both revisions are signed off, and the release notes give their figures.
+Power is that of the testbench's workload run on the netlist at the typical corner, with the clock at the
+revision's period and the SRAMs taking about two thirds of it. All three revisions are signed off, and the release
+notes give their figures.
+
+For chip integration the three revisions share the LEF abstract (the three files are equal byte for byte), the pins and their places, the GDS outline, the
+supply mesh and the bump feed points: a chip floorplan made with one takes any other. They differ in their cells
+(the 1.25 ns ECO touched 94 cells, the 1.20 ns ECO 197), so each revision has its own Liberty models at SS and FF,
+standalone SDC, netlist, SPEF and GDS, which must be taken together from one views folder. Take the slowest
+revision whose period is no longer than the chip's ``clk`` period: the 1.30 ns revision for a clock up to 770 MHz,
+the 1.25 ns one up to 800 MHz and the 1.20 ns one up to 833 MHz. Each is signed off at its own period, where a
+slower clock only adds setup slack, and none is signed off above 833 MHz.
 
 Clocks and resets
 =================
 
-``clk`` is the core clock, 770 MHz (1.30 ns) in the first revision and 800 MHz (1.25 ns) in the ECO revision. ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both run at 100 MHz.
+``clk`` is the core clock: 770 MHz (1.30 ns) in the first revision, 800 MHz (1.25 ns) and 833 MHz (1.20 ns) in
+the ECO revisions. ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both run at 100 MHz.
 
-Hold at the fast corner is +5.2 ps in the 1.30 ns revision and +8.0 ps in the 1.25 ns one, which leaves room for
-the few ps by which flat timing of the chip reads hold inside a block worse than the block alone.
+Hold at the fast corner is +5.2 ps in the 1.30 ns revision and +8.0 ps in the 1.25 ns and 1.20 ns ones, which
+leaves room for the few ps by which flat timing of the chip reads hold inside a block worse than the block alone.
+Setup at the slow corner is +39.4 ps, +25.6 ps and +4.7 ps at each revision's own period, so the 1.20 ns revision
+leaves the least room for a chip whose own timing reads the block's paths slower than the block alone.
 
 ``rst_n`` and ``reg_rst_n`` may be asserted at any time, asynchronously, and must be held low for at least three
 cycles of their own clock. They are released inside the block through its reset synchronizers, so the chip needs
@@ -85,13 +100,16 @@ Supply
 static drop limit of 2% is judged with bumps feeding that mesh: a VDD and a VSS lattice at a 40 um pitch, the
 first VDD bump at (25, 25) um and the VSS lattice offset by 20 um from it, with 16 um pads, at the centres listed
 in ``signoff/ogd_bumps.toml``. With those feed points the drop at 1.25 ns is 1.25% on VDD and 1.58% on VSS, and with
-the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.30 ns it is 1.23% and 1.55%. Fewer bumps, or bumps elsewhere, need a new drop analysis.
+the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.20 ns it is 1.28% and 1.61%, and 1.40% and 1.56% at
+the 20 um phase. At 1.30 ns it is 1.23% and 1.55%. Fewer bumps, or bumps elsewhere, need a new drop analysis.
 
 Hand-off views
 ==============
 
-``make views`` (also run by ``make signoff``) writes the views of each revision beside its final database, in ``build/ogd/views`` for
-1.30 ns and ``build/ogd/eco/views`` for 1.25 ns, and checks them against the layout before it passes.
+``make views`` (also run by ``make signoff``) writes the views of each revision beside its final database, in
+``build/ogd/views`` for 1.30 ns, ``build/ogd/eco/views`` for 1.25 ns and ``build/ogd/eco_833/views`` for 1.20 ns, and
+checks them against the layout before it passes. The standalone SDC of the functional mode carries the revision's
+own ``clk`` period and port budgets.
 
 ========================== ================================================================================
 file                       contents

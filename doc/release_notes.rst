@@ -2,6 +2,85 @@
 Diopside-OGD release notes
 ==========================
 
+Release 1.1
+===========
+
+Release 1.1 adds a third revision, the 833 MHz grade with ``clk`` at 1.20 ns, for chips whose volumetric stream
+rate calls for more than 800 MHz. It is a timing ECO on the frozen 1.30 ns database under the rules of the 1.25 ns
+ECO, and its sign-off limits are the specification's with the core clock at 1.20 ns. The RTL, constraints, flow and
+1.25 ns ECO inputs are those of release 1.0, and every stage key of the 1.30 ns and 1.25 ns revisions is unchanged,
+so both rebuild bit for bit and their figures and record rows stand.
+
+What changed
+------------
+
+- ``eco/repair_833.tcl`` repairs the frozen database at 1.20 ns with a 5 ps setup margin and an 8 ps hold margin,
+  in its own build folder ``build/ogd/eco_833/``. It lists the start cells from the frozen database, prints the area
+  that each step adds against the room left under 54% of the L core, and fails at global route over the touch,
+  SLVT or utilization limit. Routing, finish and the limits check are the 1.25 ns ECO's scripts, and both ECOs'
+  stages come from one make macro; the 1.25 ns stage keys are unchanged.
+- ``signoff/ogd_eco_833.toml`` signs the revision off with its locked limits (the specification's at 1.20 ns), the
+  frozen check against the 1.30 ns database, and the workload's power at 1.20 ns.
+- ``make signoff`` builds and signs off all three revisions, with the new one's own checks: the ECO limits, the
+  floorplan check and utilization on its routed layout, its scan chains and scan shift, the drop with the bump
+  lattice at a 20 um phase (``make eco_833_drop_phase``), and its hand-off views with the views check. Each
+  revision takes its own sign-off flags (``OGD_SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS``, ``ECO833_SIGNOFF_FLAGS``),
+  and a failed own check of one revision no longer keeps the next revision's sign-off run from starting.
+- ``make eco_833_paths`` groups the paths below the repair margin by their registers, with clock arrivals with and
+  without derates; ``make eco_room ECO_PERIOD_PS=...`` measures the room at any period.
+- CI reads both ECO configurations with ``signoff validate``, and its lock check covers the new limits.
+- The design review gains the four findings of the review of the 1.20 ns plan (E1 to E4).
+
+The 1.20 ns ECO
+---------------
+
+One round (runs/r13) reached 1.20 ns with threshold swaps and sizing alone, then hold repair, and moved no clock:
+
+================================ ======================================================
+figure                           1.20 ns, r13 round 1
+================================ ======================================================
+sign-off verdict                 SIGNOFF PASS (with ``--record``)
+setup slack at SS                +4.7 ps (lane 2's input window into ``u_decoder.window``)
+hold slack at FF (SS)            +8.0 ps (+27.9 ps), the same in shift mode
+cells touched                    197 (0.24%): 140 flavour-swapped, 13 resized, 44 hold
+                                 buffers, no clock buffer
+SLVT share                       0.26% (213 cells)
+cell area added, utilization     3.5 um2, 53.9% of the L core
+static drop VDD, VSS             1.28%, 1.61%
+drop with bumps at 20 um phase   1.40%, 1.56%
+power at TT, workload at 1.20    94.1 mW (63.8 mW in the SRAMs)
+================================ ======================================================
+
+The failing paths at 1.20 ns on the frozen database were the bin decode loop (161 endpoints, worst -60.6 ps), the
+input window (24, -39.0 ps) and the configuration fan-out from ``cfg_depth`` to every lane (290, -37.4 ps), with
+the loop's launch clock 24 ps later than its capture clock without derates. They ran through 2,625 cells, and the
+repair swapped or resized 153 cells.
+
+What ships
+----------
+
+Besides the two revisions of release 1.0, as listed there: the 1.20 ns ECO's scripts (``eco/repair_833.tcl`` with
+``eco/round.tcl``), its database ``build/ogd/eco_833/final.odb`` and its views in ``build/ogd/eco_833/views/``, and
+``signoff/ogd_eco_833.toml`` with its locked limits. The integration notes say which revision serves which clock.
+
+Release runs
+------------
+
+``make signoff OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release_1_1`` runs in a clean clone of the release commit, tagged ``v1.1``, with each
+configuration's sign-off in its own folder under ``SIGNOFF_OUT``.
+
+New weak points
+---------------
+
+- Setup at 1.20 ns is +4.7 ps, the least of the three revisions, so a chip whose flat timing reads the block's
+  paths a few ps slower than the block alone meets 833 MHz with little to spare.
+- ``eco/repair.tcl`` keeps its own copy of the placement and rerouting steps that ``eco/round.tcl`` now holds,
+  since it keys the signed-off 1.25 ns ECO, and ``signoff/ogd_eco_833.toml`` repeats most of
+  ``signoff/ogd_eco.toml``.
+
+Every weak point of release 1.0.1 stands.
+
 Release 1.0.1
 =============
 

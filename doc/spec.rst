@@ -263,6 +263,12 @@ The core clock ``clk`` runs the whole decoder and the register file. The registe
 ``reg_clk``, asynchronous to ``clk``. Each domain has its own reset, ``rst_n`` and ``reg_rst_n``,
 asserted asynchronously and released through a reset synchronizer.
 
+The block comes in three speed grades of one netlist function, which differ only in ``clk``: 1.30 ns
+(770 MHz), 1.25 ns (800 MHz) and 1.20 ns (833 MHz). ``reg_clk`` is 10 ns in all three, and both
+clocks are 10 ns in scan shift. The two faster grades are timing ECOs of the 1.30 ns layout, so the
+ports, their timing budgets as fractions of the period, and every behaviour on this page are the same
+in all three; a cycle count here is in cycles of the grade's ``clk``.
+
 A core reset alone clears the decoder, the register file and every counter. From the moment
 ``rst_n`` falls ``s_axis_tready`` is low, and ``m_axis_tvalid`` falls within three cycles. An open
 point packet is cut short and never gets its ``tlast``. The first beat of the next slice carries

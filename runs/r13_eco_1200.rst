@@ -178,7 +178,7 @@ Own checks on the 1.20 ns layout
       drop/VSS: 1.5571 % (at most 2), 10.9 mV at lane[1].u_lane.u_child_gen.u_fifo_b.u_ram (114.2, 195.744)
       SIGNOFF PARTIAL ogd_eco_833 (not signed off): 1 passed; not run: ...
 - ``make views``: the views of the 1.20 ns revision were built, and those of the other two taken as built (their
-  keys unchanged); the check passed on all three. For 1.20 ns::
+  keys unchanged, only their Liberty port listings were read again); the check passed on all three. For 1.20 ns::
 
       pins: 400 in the netlist, 400 placed pins on their sides in the LEF (notch east 83, notch north 73, south 113, west 131), layers M4 214, M5 186
       timing func slow: setup 4.72 / 4.72 ps, hold 27.86 / 27.86 ps (project / standalone), 400 ports, largest difference 0.0005 ps (setup at reg_rdata[11])

@@ -21,6 +21,7 @@ r10   14d9ea7  drop runs on r09     .         .      .       .         .      . 
 r11   14d9ea7  GDS, SIGNOFF PASS    +0.039    0      +0.005  0         0      11,868       rebuild and ECO
 r11   14d9ea7  ECO, SIGNOFF PASS    +0.026    0      +0.008  0         0      11,871       rebuild and ECO
 r12   eeb7d80  release runs on r11  +0.039    0      +0.005  0         0      11,868       mutant survivors
+r13   dfe9b5b  ECO at 1.20 ns       +0.005    0      +0.008  0         0      11,871       833 MHz grade
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
@@ -28,4 +29,5 @@ DRC count of r04 is the sign-off deck's. Overflow is that of global placement, a
 did not print one. From r07 on, overflow is that of global routing. The r10 runs were drop analyses on copies of
 the r09 database, with the figures in their record. Commit ``5752ad9`` of r08 is not on main, so r08 and r09 cannot
 be rebuilt as they were; r11 was built from ``14d9ea7`` on main and replaces them. The r12 release runs took the r11
-databases of both revisions, and the 1.25 ns figures equal those of the r11 ECO row.
+databases of both revisions, and the 1.25 ns figures equal those of the r11 ECO row. The r13 ECO ran on the r11
+database; its commit is that of the round's scripts.

@@ -11,10 +11,13 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 
 ## Status
 
-**Release 1.1 in preparation.** It adds a third revision, the 833 MHz grade at 1.20 ns, made by a timing ECO
+**Release 1.1** (tag `v1.1`). It adds a third revision, the 833 MHz grade at 1.20 ns, made by a timing ECO
 (`eco/repair_833.tcl`, one round) on the frozen 1.30 ns database of r11 under the rules of the 1.25 ns ECO
 (runs/r13). The 1.30 ns and 1.25 ns revisions are those of release 1.0: no input of their flow or ECO stages has
-changed, and every stage key of both was found unchanged. Release 1.0.1 (tag `v1.0.1`) is the last release.
+changed, and every stage key of both was found unchanged. The release runs of 1.1 are `make signoff
+OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release_1_1` in a clean clone of the tagged commit; the release notes give their
+outcome.
 
 - **1.30 ns: signed off.** `signoff run signoff/ogd.toml` gave SIGNOFF PASS on the r11 database, and again with
   `--release` for release 1.0 and for release 1.0.1 (SIGNOFF PASS, record 17 of 17). Every own check passes on it.
