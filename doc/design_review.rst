@@ -233,7 +233,8 @@ before its first round. Four faults were found in it, and each was fixed in the 
      - ``make signoff`` takes sign-off flags for each configuration (``OGD_SIGNOFF_FLAGS``,
        ``ECO_SIGNOFF_FLAGS``, ``ECO833_SIGNOFF_FLAGS``), and an ECO's sign-off run waits for its database, not for
        its own check.
-     - The release run of 1.1.
+     - The release run of 1.1 (``make signoff`` with each configuration's ``--release``): SIGNOFF PASS for all
+       three. The fallback's SIGNOFF OPEN was not needed, so a listed miss under these flags was not run.
 
 Also found: ``eco/repair.tcl`` lists the start cells from the database that it reads, so rounds started from the
 1.25 ns ECO's database would not count its 94 touches against the frozen database. The 1.20 ns rounds start from

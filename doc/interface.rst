@@ -1,6 +1,6 @@
-==================================
+====================================
 Diopside-OGD interface and registers
-==================================
+====================================
 
 This page gives what is seen at the ports and registers of ``ogd``, fully enough to verify the
 block from. The stream format and the decoding rules are in the specification.

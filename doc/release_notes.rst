@@ -66,9 +66,24 @@ Besides the two revisions of release 1.0, as listed there: the 1.20 ns ECO's scr
 Release runs
 ------------
 
-``make signoff OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
-SIGNOFF_OUT=build/signoff/release_1_1`` runs in a clean clone of the release commit, tagged ``v1.1``, with each
-configuration's sign-off in its own folder under ``SIGNOFF_OUT``.
+``make signoff NUM_THREADS=8 OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release_1_1`` ran in a clean clone of the release commit ``4b3e8f8``, tagged ``v1.1``,
+with each configuration's sign-off in its own folder under ``SIGNOFF_OUT``. Its build folder held the r11 databases
+of the 1.30 ns and 1.25 ns revisions, whose stage keys were all unchanged, and no 1.20 ns stage: make rebuilt the
+1.20 ns ECO's repair, routing and finish stages and its views, and no stage of the other two. The rebuilt 1.20 ns
+netlist and DEF equal those of r13 byte for byte, and its SPEF and GDS differ only in their time stamps. The run
+exited with status 0 after 97 minutes::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record passed 17 of 17 in each. Every own check passed on all three: scan shift through every chain of the three
+netlists, the floorplan check on the placed layout and on the 1.30 ns and 1.20 ns routed layouts, the scan chain
+checks, the bump feed points, the ECO room at 1.25 ns, both ECOs' limits, the drop of the 1.20 ns layout with the
+bumps at a 20 um phase (1.4036% VDD, 1.5571% VSS) and the views of all three. The figures equal those recorded:
+setup +39.398, +25.631 and +4.716 ps and hold +5.242, +8.003 and +8.005 ps at 1.30, 1.25 and 1.20 ns. CI (``bash
+.ci/run`` with an empty HOME in a fresh clone of the release commit) passed in 951 seconds.
 
 New weak points
 ---------------

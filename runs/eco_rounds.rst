@@ -68,7 +68,7 @@ SLVT share (limit 32%)              0.26% (213 cells)
 drop VDD, VSS                       1.28%, 1.61%
 drop with bumps at 20 um phase      1.40%, 1.56%
 equivalence, frozen                 pass, pass
-sign-off verdict                    SIGNOFF PASS (with ``--record``; without it, record had no row yet)
+sign-off verdict                    SIGNOFF PASS (with ``--record``, then ``--release`` at ``4b3e8f8``)
 =================================== ====================================================
 
 Round 1 repaired with threshold swaps and sizing alone and reached the margin, so no second round was run and no

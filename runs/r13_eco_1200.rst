@@ -1,6 +1,6 @@
-=========================================
+==========================================
 r13: timing ECO to 1.20 ns (833 MHz grade)
-=========================================
+==========================================
 
 The 1.20 ns revision is made by a timing ECO on the frozen 1.30 ns database of r11 (built from ``14d9ea7``,
 unchanged since), under the rules of the 1.25 ns ECO and the specification's limits at 1.20 ns. The commands
@@ -191,6 +191,27 @@ Own checks on the 1.20 ns layout
 After round 1, three endpoints are left below the 5 ps margin at 1.20 ns on the ECO's extraction, one in each of
 the loop's and the window's groups (+4.7 to +5.0 ps); the configuration fan-out cleared it. Round 1 passed, so no
 second round was run, and no clock was moved.
+
+Release run
+===========
+
+``make signoff NUM_THREADS=8 OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release_1_1`` ran in a clean clone of ``4b3e8f8`` (tagged ``v1.1``), with a build folder
+copied from this run's without the 1.20 ns ECO. Every key of the 1.30 ns and 1.25 ns stages was computed again and
+unchanged, and make ran only the 1.20 ns ECO's repair, routing and finish stages and its views. The repair printed
+the same lines as round 1 (197 touched, +5.1 ps at global route), routing ended with 0 violations, and the netlist
+and DEF equal this run's byte for byte; the SPEF differs only in its date line and the GDS only in its structures'
+time stamps. The run exited with status 0 after 97 minutes::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    drop/VDD 1.4036 %, drop/VSS 1.5571 % (bumps at a 20 um phase)
+    views: pass (three times)
+
+Every own check of the recipe passed, and the figures equal those above and those of release 1.0.1 for the other
+two revisions. CI at ``4b3e8f8`` (``bash .ci/run``, empty HOME, fresh clone) passed in 951 seconds.
 
 .. image:: ogd_eco_833_routed.png
 

@@ -14,18 +14,20 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 **Release 1.1** (tag `v1.1`). It adds a third revision, the 833 MHz grade at 1.20 ns, made by a timing ECO
 (`eco/repair_833.tcl`, one round) on the frozen 1.30 ns database of r11 under the rules of the 1.25 ns ECO
 (runs/r13). The 1.30 ns and 1.25 ns revisions are those of release 1.0: no input of their flow or ECO stages has
-changed, and every stage key of both was found unchanged. The release runs of 1.1 are `make signoff
+changed, and every stage key of both was found unchanged. The release runs of 1.1 (`make signoff
 OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
-SIGNOFF_OUT=build/signoff/release_1_1` in a clean clone of the tagged commit; the release notes give their
-outcome.
+SIGNOFF_OUT=build/signoff/release_1_1` in a clean clone of the tagged commit `4b3e8f8`, holding the r11 build)
+rebuilt only the 1.20 ns ECO and its views, to the same netlist and layout as r13, and exited with status 0 with
+SIGNOFF PASS and record 17 of 17 for all three configurations.
 
 - **1.30 ns: signed off.** `signoff run signoff/ogd.toml` gave SIGNOFF PASS on the r11 database, and again with
-  `--release` for release 1.0 and for release 1.0.1 (SIGNOFF PASS, record 17 of 17). Every own check passes on it.
+  `--release` for releases 1.0, 1.0.1 and 1.1 (SIGNOFF PASS, record 17 of 17). Every own check passes on it.
 - **1.25 ns: signed off.** The timing ECO in `eco/` (one round) touched 94 cells of the frozen database, and
-  `signoff run signoff/ogd_eco.toml` gave SIGNOFF PASS, and again with `--release` for both releases (record 17
+  `signoff run signoff/ogd_eco.toml` gave SIGNOFF PASS, and again with `--release` for each release (record 17
   of 17). Every own check passes on it.
 - **1.20 ns: signed off.** The 1.20 ns ECO's round 1 touched 197 cells of the frozen database (0.24%), and
-  `signoff run signoff/ogd_eco_833.toml --record` gave SIGNOFF PASS in r13 with setup +4.7 ps and hold +8.0 ps.
+  `signoff run signoff/ogd_eco_833.toml --record` gave SIGNOFF PASS in r13 with setup +4.7 ps and hold +8.0 ps,
+  and again with `--release` for release 1.1 (record 17 of 17).
   Every own check passes on it: ECO limits, floorplan and utilization, scan chains and shift, and the drop with
   the bumps at a 20 um phase.
 
