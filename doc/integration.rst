@@ -26,13 +26,13 @@ Power is that of the testbench's workload run on the netlist at the typical corn
 revision's period and the SRAMs taking about two thirds of it. All three revisions are signed off, and the release
 notes give their figures.
 
-For chip integration the three revisions share the LEF abstract (the three files are equal byte for byte), the
-pins and their places, the GDS outline, the supply mesh and the bump feed points: a chip floorplan made with one takes any other. They differ in their cells
-(the 1.25 ns ECO touched 94 cells, the 1.20 ns ECO 197), so each revision has its own Liberty models at SS and FF,
-standalone SDC, netlist, SPEF and GDS, which must be taken together from one views folder. Take the slowest
-revision whose period is no longer than the chip's ``clk`` period: the 1.30 ns revision for a clock up to 770 MHz,
-the 1.25 ns one up to 800 MHz and the 1.20 ns one up to 833 MHz. Each is signed off at its own period, where a
-slower clock only adds setup slack, and none is signed off above 833 MHz.
+For chip integration the three revisions share the LEF abstract (the three files are equal byte for byte), the pins
+and their places, the GDS outline, the supply mesh and the bump feed points: a chip floorplan made with one takes
+any other. They differ in their cells (the 1.25 ns ECO touched 94 cells, the 1.20 ns ECO 197), so each revision has
+its own Liberty models at SS and FF, standalone SDC, netlist, SPEF and GDS, which must be taken together from one
+views folder. Take the slowest revision whose period is no longer than the chip's ``clk`` period: the 1.30 ns
+revision for a clock up to 770 MHz, the 1.25 ns one up to 800 MHz and the 1.20 ns one up to 833 MHz. Each is signed
+off at its own period, where a slower clock only adds setup slack, and none is signed off above 833 MHz.
 
 Clocks and resets
 =================
