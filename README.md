@@ -27,9 +27,8 @@ SIGNOFF PASS and record 17 of 17 for all three configurations.
   of 17). Every own check passes on it.
 - **1.20 ns: signed off.** The 1.20 ns ECO's round 1 touched 197 cells of the frozen database (0.24%), and
   `signoff run signoff/ogd_eco_833.toml --record` gave SIGNOFF PASS in r13 with setup +4.7 ps and hold +8.0 ps,
-  and again with `--release` for release 1.1 (record 17 of 17).
-  Every own check passes on it: ECO limits, floorplan and utilization, scan chains and shift, and the drop with
-  the bumps at a 20 um phase.
+  and again with `--release` for release 1.1 (record 17 of 17). Every own check passes on it: ECO limits,
+  floorplan and utilization, scan chains and shift, the drop with the bumps at a 20 um phase, and the views.
 
 `signoff/pending` is empty. The open and weak points are listed below. RTL freeze is at commit `8c15553`, the
 last commit that changed the RTL, and the outline fixed then (a 218.7 um box with a 95 um notch, derived in the
