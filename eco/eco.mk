@@ -81,12 +81,15 @@ ECO_VIEWS = $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_D
 $(ECO_VIEWS): $(ECO_DIR)/final.odb
 	@test -s $@
 
-# Cells touched, SLVT share and timing of the ECO's database, on its own extraction
-eco: $(ECO_VIEWS) $(ECO_SDC)
-	$(OPENROAD) eco/check.tcl > $(ECO_LOG_DIR)/check.log 2>&1; status=$$?; \
-	grep -E "^(cells touched|SLVT|setup|hold|failing|electrical|eco)" $(ECO_LOG_DIR)/check.log || \
-		tail -n 20 $(ECO_LOG_DIR)/check.log; \
+# Cells touched, SLVT share and timing of an ECO's database, on its own extraction: $(1) its folder, $(2) the
+# settings in front of the command
+eco_check_run = $(2) $(OPENROAD) eco/check.tcl > $(1)/logs/check.log 2>&1; status=$$?; \
+	grep -E "^(cells touched|SLVT|setup|hold|failing|electrical|eco)" $(1)/logs/check.log || \
+		tail -n 20 $(1)/logs/check.log; \
 	exit $$status
+
+eco: $(ECO_VIEWS) $(ECO_SDC)
+	$(call eco_check_run,$(ECO_DIR),)
 
 # Scan shift through every chain of the ECO's netlist, whose hold buffers may sit on the chains
 eco_scan_shift: $(ECO_DIR)/final.v

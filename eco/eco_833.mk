@@ -49,10 +49,7 @@ $(ECO833_VIEWS): $(ECO833_DIR)/final.odb
 
 # Cells touched by kind against the frozen database, SLVT share, and timing at 1.20 ns on the ECO's own extraction
 eco_833: $(ECO833_VIEWS) $(ECO833_SDC)
-	$(ECO833_ENV) $(OPENROAD) eco/check.tcl > $(ECO833_DIR)/logs/check.log 2>&1; status=$$?; \
-	grep -E "^(cells touched|SLVT|setup|hold|failing|electrical|eco)" $(ECO833_DIR)/logs/check.log || \
-		tail -n 20 $(ECO833_DIR)/logs/check.log; \
-	exit $$status
+	$(call eco_check_run,$(ECO833_DIR),$(ECO833_ENV))
 
 # Scan shift through every chain of the ECO's netlist
 eco_833_scan_shift: $(ECO833_DIR)/final.v

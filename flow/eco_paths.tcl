@@ -1,8 +1,8 @@
 # Paths of a routed database that fall short of a setup margin at an ECO's period, grouped by their start and end
 # registers, with the clock arrivals at both ends. The arrivals are given twice: with the constraints' derates, as
-# the slack sees them, and with the derates taken off, as a clock push or pull would move them.
-# Times are in ps, as the constraints give them. Reads ECO_PATHS_DB (database), ECO_PATHS_SPEF (its parasitics), ECO_PATHS_SDC (functional constraints at the
-# period), ECO_PATHS_MARGIN (ps) and writes ECO_PATHS_REPORT.
+# the slack sees them, and with the derates taken off, as a clock push or pull would move them. Times are in ps, as
+# the constraints give them. Reads ECO_PATHS_DB (database), ECO_PATHS_SPEF (its parasitics), ECO_PATHS_SDC
+# (functional constraints at the period), ECO_PATHS_MARGIN (ps) and writes ECO_PATHS_REPORT.
 source [file join [file dirname [info script]] kit.tcl]
 
 set margin $::env(ECO_PATHS_MARGIN)
@@ -35,7 +35,10 @@ if {![llength $paths]} {
   error "no path below a margin of $margin ps"
 }
 
-set groups [dict create]
+# The paths come worst first, so a group's first path is its worst, and the groups stay in the order of their
+# worst paths.
+set counts [dict create]
+set worst_paths [dict create]
 set cells [dict create]
 set failing 0
 foreach path $paths {
@@ -46,10 +49,10 @@ foreach path $paths {
   set start [get_property $path startpoint]
   set end [get_property $path endpoint]
   set key "[register_base $start] -> [register_base $end]"
-  if {![dict exists $groups $key]} {
-    dict set groups $key [list 0 $slack [register_of $start] [register_of $end]]
+  dict incr counts $key
+  if {![dict exists $worst_paths $key]} {
+    dict set worst_paths $key [list $slack [register_of $start] [register_of $end]]
   }
-  dict set groups $key [lreplace [dict get $groups $key] 0 0 [expr {[lindex [dict get $groups $key] 0] + 1}]]
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {![get_property $pin is_port]} {
@@ -77,11 +80,10 @@ set header [format "period %s ps: %d endpoints below a %s ps margin, %d of them 
 puts $report $header
 puts $header
 
-set sorted [lsort -real -index 1 -stride 2 [concat {*}[lmap {key value} $groups {list $key [lindex $value 1]}]]]
 set rows {}
-foreach {key worst} $sorted {
-  lassign [dict get $groups $key] count worst start end
-  lappend rows [list $key $count $worst $start $end]
+dict for {key worst_path} $worst_paths {
+  lassign $worst_path worst start end
+  lappend rows [list $key [dict get $counts $key] $worst $start $end]
 }
 puts $report [format "%-90s %6s %8s  %s" "start -> end registers" paths "worst" "worst path"]
 foreach row $rows {
