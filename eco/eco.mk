@@ -67,7 +67,7 @@ eco_route_SETTINGS = ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CL
 eco_finish_INPUTS   = $(ECO_DIR)/2_routed.odb flow/final.tcl flow/stream.py
 eco_finish_SETTINGS = DESIGN FILL_CELLS CELL_GDS GDS_EMPTY PLATFORM_DIR
 
-eco_repair_SCRIPTS = eco/repair.tcl
+eco_repair_SCRIPTS = eco/round.tcl eco/repair.tcl
 eco_route_SCRIPTS  = eco/route.tcl
 eco_finish_SCRIPTS = eco/finish.tcl
 

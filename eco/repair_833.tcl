@@ -28,17 +28,7 @@ report_utilization "frozen layout" $start_area $start_area
 remove_fillers
 
 # Timing at 1.20 ns on the parasitics that the flow extracted from the frozen database
-read_libraries {slow fast}
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use_cells
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $build_dir final.spef]
-}
+read_frozen_timing $build_dir
 report_slack "start at $::env(ECO_PERIOD_PS) ps, flow extraction"
 puts "minutes: [expr {([clock seconds] - $started) / 60}] to read"
 
@@ -54,13 +44,8 @@ if {[sta::worst_slack_cmd max] * 1e12 < $margin} {
   report_utilization "after buffering" $start_area [used_area]
 }
 
-# Hold as in the flow, with the shift paths released and the SRAM and port register clock pins given more hold
-# uncertainty
-unset_case_analysis [get_ports scan_en]
-set_repair_hold_uncertainty
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
-unset_repair_hold_uncertainty
+# Hold
+repair_hold
 report_slack "after hold repair"
 report_utilization "after hold repair" $start_area [used_area]
 puts "minutes: [expr {([clock seconds] - $started) / 60}] to repair"

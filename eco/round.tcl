@@ -1,12 +1,35 @@
-# Procedures of a timing ECO round on a routed database: slack and utilization reports, legal places for the
-# changed cells, and the nets to route again. The 1.20 ns ECO sources them. The 1.25 ns ECO's eco/repair.tcl keeps
-# its own copy of the placement and rerouting steps, since it keys the signed-off 1.25 ns revision.
+# Steps of a timing ECO round on a routed database, which the repair scripts of both ECOs source
 
 # The timer works in seconds.
 proc report_slack {stage} {
   puts [format "%s: setup %.1f ps, hold %.1f ps, setup tns %.1f ps" $stage \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
     [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+}
+
+# Timing at the ECO's period on the parasitics that the flow extracted from the frozen database
+proc read_frozen_timing {build_dir} {
+  read_libraries {slow fast}
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use_cells
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build_dir final.spef]
+  }
+}
+
+# Hold as in the flow, with the shift paths released and the SRAM and port register clock pins given more hold
+# uncertainty, because hold at their data pins loses up to 10 ps from global routing to extraction.
+proc repair_hold {} {
+  unset_case_analysis [get_ports scan_en]
+  set_repair_hold_uncertainty
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  unset_repair_hold_uncertainty
 }
 
 # Nets on each cell, by cell name, for the nets of cells that a round removes

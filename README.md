@@ -94,11 +94,8 @@ four-state check rest on the RTL of `8c15553`.
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
   Gate-level runs do not carry it.
 - The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
-- `eco/repair.tcl` and `flow/global_route.tcl` still repeat three report lines, left as they are because both
-  scripts key the signed-off build. For the same reason `eco/repair.tcl` keeps its own copy of the placement and
-  rerouting steps that the 1.20 ns ECO takes from `eco/round.tcl`.
-- `signoff/ogd_eco_833.toml` repeats all of `signoff/ogd_eco.toml` but its limits, files, power workload and
-  constraints, as that file repeats `signoff/ogd.toml`.
+- `eco/round.tcl` repeats three report lines of `flow/global_route.tcl`, which keys the signed-off 1.30 ns build,
+  so they stay.
 - No grade faster than 1.20 ns was tried. `make eco_room` counts every cell on a failing path: 4.97% of the cells
   at 1.175 ns, over the 4% touch limit, but at 1.20 ns it counted 2,231 cells where the repair touched 197, so the
   count alone does not rule a faster grade out.
