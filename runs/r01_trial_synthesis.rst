@@ -1,6 +1,6 @@
-=====================================
+=========================================
 r01: trial synthesis, four or three lanes
-=====================================
+=========================================
 
 The full RTL was synthesized flat with ``make synth`` at commit ``11bbff2``, once with ``LANES=4`` and once with
 ``LANES=3``, mapped at the slow corner with LVT and RVT cells and the speed script at 1,300 ps.

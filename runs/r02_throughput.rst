@@ -1,6 +1,6 @@
-==========================================
+============================================
 r02: workload throughput and lane assignment
-==========================================
+============================================
 
 The first bench run of the workload (``signoff run --only lock,design,bench`` at commit ``11bbff2``) gave::
 

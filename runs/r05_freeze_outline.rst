@@ -1,6 +1,6 @@
-============================================
+=============================================
 r05: placement in the outline fixed at freeze
-============================================
+=============================================
 
 With RTL freeze at commit ``8c15553``, the outline was derived from the routed area of r04 (see the floorplan
 page): a 218.7 um box with the 95 um notch, whose L core holds 37,865 um2. The same netlist went through

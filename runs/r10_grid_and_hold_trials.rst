@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r10: supply grid and hold margin trials
-=====================================
+=======================================
 
 The 1.25 ns ECO of r09 missed the static drop on VDD by 0.06 mV, and the VDD drop of r08 passed by 0.4 mV only
 because the bump lattice was placed at a 25 um phase. Hold at FF was +2.4 ps in r08 and +3.9 ps in r09. We tried
