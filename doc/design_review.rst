@@ -94,7 +94,9 @@ First review
        no lane, so one inner lane is left at 75% local density.
      - The corner square is divided by area. Each lane gets about 1,400 um2 beside its arm, and lanes 1 and 2
        share the northeast quarter with the point merge.
-     - Placement run with a density map for each lane.
+     - r14: the placed layout's own query gives each lane's bin decoder 0.45 to 0.49 of its free rows, and 0.67
+       in the densest 2.7 um bin of the core. No region holds the lanes to the planned split, so lanes 1 and 2
+       keep their bin decoders in their arms (the logic regions of the floorplan page).
    * - R11
      - medium
      - At the last depth four lanes give k/2 points a cycle against the port's two, so dense content cannot reach

@@ -44,10 +44,34 @@ The SRAM signals leave over the macros on M5 to M7.
 Logic regions
 =============
 
-Each lane's logic fills its arm toward the corner square and about 1,400 um2 of the square beside its arm, with
-the bin decoder nearest the corner. The square is divided by area rather than by quarter. Lanes 1 and 2 share its
-northeast quarter with the point merge at the notch's inner corner. The dispatcher sits against its west edge
-beside the bitstream pins, and the register file, bridge and reset synchronizers against its south edge.
+We planned each lane's logic to fill its arm toward the corner square and about 1,400 um2 of the square beside its
+arm, with the bin decoder nearest the corner, the dispatcher against the square's west edge beside the bitstream
+pins, and the register file, bridge and reset synchronizers against its south edge. No region, fence or guide
+holds the logic to that plan. Global placement (``flow/global_place.tcl``, timing and routability driven, at a
+density of 0.62 with one site of padding on each side of a cell) finds each unit's place from the SRAM rows and
+the pins alone.
+
+The placed layout of r14 differs from the plan in two ways. Lanes 0 and 3 have their bin decoders along the
+square's west and south edges as planned, but lanes 1 and 2 keep theirs out in their arms, centred near (57, 145)
+and (145, 53) um. The southwest of the corner square holds no logic: 2,799 um2 within a 64.8 x 67.5 um box at
+the core's corner carries only 10 um2 of cells, the input buffers of the bitstream and register pins. The
+bitstream skid buffer and the dispatcher border it on the north, lane 3's input and bin decoder on the east, and
+the register file and bridge on the south.
+
+The corner is left free because the target density leaves room to spare. The padded cells take 14,209 um2 of the
+27,739 um2 of free rows, so at the target of 0.636 (after timing-driven repair) about 5,400 um2 of rows must stay
+empty somewhere. Wirelength puts that room at the point furthest from all twelve SRAMs and from the point pins in
+the notch, since only the two-pin nets of about 55 bitstream pins and 30 register pins pull toward it. Global
+placement already leaves the same area empty.
+
+It costs nothing that we could measure. Global routing has no overflow on any layer (36% of M2 and 34% of M3 in
+use over the whole block). The paths from and to the units that border the corner, and those of the bitstream and
+register ports, keep at least 151 ps of setup slack at 1.30 ns, while the worst paths lie inside the lanes' bin
+decode loops. The corner has the smallest drop of the block, 0.28% on VDD and 0.37% on VSS, against 1.23% and
+1.55% at the SRAM supply pins. Each bin decoder fills 0.45 to 0.49 of the free rows around it, and the densest
+2.7 um bin of the core holds 0.67 (in lane 2's bin decoder), so no lane is crowded. A next layout that must hold
+more logic should guide the lanes' decoders into the corner before it raises the density. The placement figures
+come from ``runs/r14_empty_corner.tcl`` on the placed database, and the run record gives the rest.
 
 Every interface between a lane and the dispatcher or the merge is registered at both ends. A crossing of up to
 200 um then carries only wire and repeaters, about 250 ps at the slow corner.
