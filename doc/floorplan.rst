@@ -54,7 +54,7 @@ the pins alone.
 The placed layout of r14 differs from the plan in two ways. Lanes 0 and 3 have their bin decoders along the
 square's west and south edges as planned, but lanes 1 and 2 keep theirs out in their arms, centred near (57, 145)
 and (145, 53) um. The southwest of the corner square holds no logic: 2,799 um2 within a 64.8 x 67.5 um box at
-the core's corner carries only 10 um2 of cells, the input buffers of the bitstream and register pins. The
+the core's corner carries only 10 um2 of cells, mostly the input buffers of the bitstream and register pins. The
 bitstream skid buffer and the dispatcher border it on the north, lane 3's input and bin decoder on the east, and
 the register file and bridge on the south.
 

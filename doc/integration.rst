@@ -185,6 +185,12 @@ Netlist and verification
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
   Gate-level runs do not carry it.
 - The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
+- The model writer's order of timing groups is not fixed from run to run. In r14 the fast model of the 1.25 ns
+  revision listed the two hold groups of ``reg_rst_n`` (against ``clk`` and ``reg_clk``) in the other order than
+  in r11, with the same values, so a rebuilt model can differ from the released one in its text alone.
+- ``make signoff`` runs every own check but the four-state reset check (``python3 scripts/fourstate_sim.py``),
+  which runs on its own and passed at the commit of r14. It reads only the RTL, which has not changed since
+  ``8c15553``.
 - ``eco/round.tcl`` repeats three report lines of ``flow/global_route.tcl``. The global route script keys the
   signed-off 1.30 ns build, so they stay.
 

@@ -2,6 +2,52 @@
 Diopside-OGD release notes
 ==========================
 
+Release 1.1.1
+=============
+
+Release 1.1.1 rebuilds all three revisions from an empty build folder and brings the hand-off documents to their
+final form. Nothing in the design changed: the RTL, constraints, floorplan, grid, placement, clock tree and routing
+settings are those of release 1.1, and every stage key of the 1.30 ns flow is unchanged.
+
+What changed
+------------
+
+- ``eco/repair.tcl`` takes the frozen timing session, hold repair, placement of the changed cells, rerouting and
+  reports from ``eco/round.tcl``, as ``eco/repair_833.tcl`` does, so both ECO grades run one round script. The
+  1.25 ns ECO run again from the r11 build with the new script gave a netlist, DEF and databases equal byte for
+  byte to those of r11, with the SPEF and GDS differing only in their time stamps. The 1.20 ns repair stage gave a
+  database equal to r13's.
+- ``signoff/ogd_common.toml`` holds what the three sign-off configurations share (the design description, the
+  SRAM, scan insertion, clock crossings, allowed netlist structures and port entries). Each configuration keeps
+  its own files, frozen start, power workload and modes. ``signoff validate`` passes on all three, and ``signoff
+  run --only lock,design`` gives the same items as with the configurations of release 1.1.
+- The README is in its hand-off form, with one layout picture. The known limitations, the repository layout and
+  the full command list moved to the integration notes.
+- The floorplan page describes the logic regions as placed and explains the empty area at the southwest of the
+  corner square (2,799 um2, run r14), which costs no routing, timing or drop. Design review R10 names that run.
+
+Release run
+-----------
+
+``make signoff NUM_THREADS=8 OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release_1_1_1`` ran in a fresh clone of ``2a0b120`` with a new, empty build folder
+(run r14). It rebuilt every stage of the three revisions and exited with status 0 after 3 h 41 min::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record passed 17 of 17 in each, and every own check passed on all three revisions. Every database, netlist and DEF
+equals that of r11 (1.30 ns, 1.25 ns) or r13 (1.20 ns) byte for byte, and the SPEF and GDS files differ only in
+their time stamps. The figures equal those of release 1.1: setup +39.398, +25.631 and +4.716 ps and hold +5.242,
++8.003 and +8.005 ps at 1.30, 1.25 and 1.20 ns. The run ran on ``2a0b120``, and the tag ``v1.1.1`` is on the commit
+that holds this release's documents. Between the two only documents and run records changed, and no stage key.
+
+The four-state reset check is not part of ``make signoff``, and passed on its own at ``2a0b120``. This is now
+listed among the known limitations, with the unstable order of two hold groups in one Liberty model that the
+rebuild showed (runs/r14).
+
+
 Release 1.1
 ===========
 

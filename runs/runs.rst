@@ -22,6 +22,9 @@ r11   14d9ea7  GDS, SIGNOFF PASS    +0.039    0      +0.005  0         0      11
 r11   14d9ea7  ECO, SIGNOFF PASS    +0.026    0      +0.008  0         0      11,871       rebuild and ECO
 r12   eeb7d80  release runs on r11  +0.039    0      +0.005  0         0      11,868       mutant survivors
 r13   dfe9b5b  ECO at 1.20 ns       +0.005    0      +0.008  0         0      11,871       833 MHz grade
+r14   2a0b120  GDS, SIGNOFF PASS    +0.039    0      +0.005  0         0      11,868       rebuild from empty
+r14   2a0b120  ECO, SIGNOFF PASS    +0.026    0      +0.008  0         0      11,871       rebuild from empty
+r14   2a0b120  ECO, SIGNOFF PASS    +0.005    0      +0.008  0         0      11,871       rebuild from empty
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
@@ -30,4 +33,5 @@ did not print one. From r07 on, overflow is that of global routing. The r10 runs
 the r09 database, with the figures in their record. Commit ``5752ad9`` of r08 is not on main, so r08 and r09 cannot
 be rebuilt as they were; r11 was built from ``14d9ea7`` on main and replaces them. The r12 release runs took the r11
 databases of both revisions, and the 1.25 ns figures equal those of the r11 ECO row. The r13 ECO ran on the r11
-database; its commit is that of the round's scripts.
+database; its commit is that of the round's scripts. The three r14 rows are the 1.30, 1.25 and 1.20 ns
+revisions, all rebuilt from an empty build folder.

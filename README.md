@@ -11,11 +11,10 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 
 ## Status
 
-**Release 1.1.** All three revisions are signed off: `signoff run` gave SIGNOFF PASS under `--release` for
+**Release 1.1.1** (tag `v1.1.1`). All three revisions are signed off. In run r14, one `make signoff` from an empty
+build folder at commit `2a0b120` rebuilt every stage and gave SIGNOFF PASS under `--release` for
 `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 94 cells) and `signoff/ogd_eco_833.toml`
-(1.20 ns, ECO of 197 cells), and every own check passes on each. The 1.30 ns and 1.25 ns figures come from r11,
-built from `14d9ea7`, and the 1.20 ns figures from r13, whose ECO scripts are those of `dfe9b5b`. `signoff/pending`
-is empty.
+(1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that of r11 or r13. `signoff/pending` is empty.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
@@ -25,36 +24,40 @@ Open points, each with its figures in the known limitations of the integration n
 - the LEF abstract's size is the bounding box of the L;
 - 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal;
 - two control mutants survive that no stream can catch, and 280 flops of never-selected contexts stay in the netlist;
-- the Liberty models cover the functional mode only;
+- the Liberty models cover the functional mode only, and their writer's order of arcs is not fixed from run to run;
 - `eco/round.tcl` repeats three report lines of `flow/global_route.tcl`;
-- no grade faster than 1.20 ns was tried.
+- no grade faster than 1.20 ns was tried;
+- `make signoff` does not run the four-state reset check, which runs on its own.
 
 ## Targets and measured results
 
-Throughput and the four-state check rest on the RTL of `8c15553`, the last commit that changed the RTL.
+Figures are from r14 (commit `2a0b120`), each revision from its own sign-off run and own checks, except the drop
+with the bumps at a 20 um phase and the utilization of the 1.25 ns revision, which `make signoff` does not check
+(r11). The four-state check is not part of `make signoff` either and ran on its own at the same commit. The RTL last
+changed at `8c15553`.
 
 | target | limit | 1.30 ns | 1.25 ns | 1.20 ns | run |
 |---|---|---|---|---|---|
-| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | 484 | 484 | r02, r11, r13 |
-| Bench runs, gate-level runs | all pass | 16 of 16 items, 24 of 24 on the netlist | 24 of 24 on the netlist | 24 of 24 on the netlist | r11, r13 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | same RTL | r11, r12, r13 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | same RTL | r11, r13 |
-| Setup at SS | no miss at the period | +39.4 ps at 1.30 ns | +25.6 ps at 1.25 ns | +4.7 ps at 1.20 ns | r11, r13 |
-| Hold at FF (TT, SS) | no miss, with 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | +8.0 ps (+15.4, +27.9) | r11, r13 |
-| ECO size | at most 4% of the frozen cells touched | . | 94 (0.11%): 44 added, 48 flavour-swapped, 2 resized, no clock buffer | 197 (0.24%): 44 added, 140 flavour-swapped, 13 resized, no clock buffer | r11, r13 |
-| SLVT share | at most 32% (28% at 1.30 ns) | 0.09% (76 cells) | 0.15% (122 cells) | 0.26% (213 cells) | r11, r13 |
-| Static IR drop, committed bumps | at most 2% per rail (aim 1.8%) | 1.23% VDD, 1.55% VSS | 1.25% VDD, 1.58% VSS | 1.28% VDD, 1.61% VSS | r11, r13 |
-| Static IR drop, bumps at a 20 um phase | at most 2% per rail | not run | 1.38% VDD, 1.53% VSS | 1.40% VDD, 1.56% VSS | r11, r13 |
-| Die area | at most 47,830 um2 (the 218.7 um box) | 47,830 um2 | same outline | same outline | r11, r13 |
-| Utilization | 54% of the L core | 53.9% routed, 51.9% placed | 53.9% routed | 53.9% routed (3.5 um2 added) | r11, r13 |
-| Port skew, clock skew, clock slew | ASAP7 limits | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | r11, r13 |
-| DRC | no class beyond a stock block's | 0 markers | 0 markers | 0 markers | r11, r13 |
-| Routing, LVS, equivalence | clean | 0 violations, pass, pass | 0 violations, pass, pass | 0 violations, pass, pass | r11, r13 |
-| Scan shift and chains, own checks | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) shift and meet the scan targets | 16 chains shift on the ECO netlist | 16 chains shift on the ECO netlist and meet the scan targets | r11, r13 |
-| Four-state reset, own check | no unknown control output | pass | same RTL | same RTL | `scripts/fourstate_sim.py` at `adf8d04` |
-| Hand-off views, own check | pins, ports and slack agree | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | r11, r13 |
-| Power at TT, workload | (recorded) | 89.8 mW, 61.8 mW in the SRAMs | 91.8 mW, 62.7 mW in the SRAMs | 94.1 mW, 63.8 mW in the SRAMs | r11, r13 |
-| Cells | 100,000 allowed in the netlist | 70,088 logic cells, 83,157 placed | 70,088 logic cells, 83,201 placed | 70,088 logic cells, 83,201 placed | r11, r13 |
+| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | 484 | 484 | r14 |
+| Bench runs, gate-level runs | all pass | 16 of 16 items, 24 of 24 on the netlist | 24 of 24 on the netlist | 24 of 24 on the netlist | r14 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | same RTL | r14 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | same RTL | r14 |
+| Setup at SS | no miss at the period | +39.4 ps at 1.30 ns | +25.6 ps at 1.25 ns | +4.7 ps at 1.20 ns | r14 |
+| Hold at FF (TT, SS) | no miss, with 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | +8.0 ps (+15.4, +27.9) | r14 |
+| ECO size | at most 4% of the frozen cells touched | . | 94 (0.11%): 44 added, 48 flavour-swapped, 2 resized, no clock buffer | 197 (0.24%): 44 added, 140 flavour-swapped, 13 resized, no clock buffer | r14 |
+| SLVT share | at most 32% (28% at 1.30 ns) | 0.09% (76 cells) | 0.15% (122 cells) | 0.26% (213 cells) | r14 |
+| Static IR drop, committed bumps | at most 2% per rail (aim 1.8%) | 1.23% VDD, 1.55% VSS | 1.25% VDD, 1.58% VSS | 1.28% VDD, 1.61% VSS | r14 |
+| Static IR drop, bumps at a 20 um phase | at most 2% per rail | not run | 1.38% VDD, 1.53% VSS | 1.40% VDD, 1.56% VSS | r11 (1.25 ns), r14 (1.20 ns) |
+| Die area | at most 47,830 um2 (the 218.7 um box) | 47,830 um2 | same outline | same outline | r14 |
+| Utilization | 54% of the L core | 53.9% routed, 51.9% placed | 53.9% routed | 53.9% routed (3.5 um2 added) | r14, r11 (1.25 ns) |
+| Port skew, clock skew, clock slew | ASAP7 limits | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | r14 |
+| DRC | no class beyond a stock block's | 0 markers | 0 markers | 0 markers | r14 |
+| Routing, LVS, equivalence | clean | 0 violations, pass, pass | 0 violations, pass, pass | 0 violations, pass, pass | r14 |
+| Scan shift and chains, own checks | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) shift and meet the scan targets | 16 chains shift on the ECO netlist | 16 chains shift on the ECO netlist and meet the scan targets | r14 |
+| Four-state reset, own check | no unknown control output | pass | same RTL | same RTL | r14, on its own |
+| Hand-off views, own check | pins, ports and slack agree | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | r14 |
+| Power at TT, workload | (recorded) | 89.8 mW, 61.8 mW in the SRAMs | 91.8 mW, 62.7 mW in the SRAMs | 94.1 mW, 63.8 mW in the SRAMs | r14 |
+| Cells | 100,000 allowed in the netlist | 70,088 logic cells, 83,157 placed | 70,088 logic cells, 83,201 placed | 70,088 logic cells, 83,201 placed | r14 |
 
 ## Tools
 
@@ -69,11 +72,11 @@ design, bench, coverage and mutant checks, a read of both ECO configurations, th
 placement with the sign-off command's early check, the floorplan and bump checks, and the unit tests of the own
 checks.
 
-| command | does |
+| command | r14 |
 |---|---|
-| `make place` | the flow through detailed placement |
-| `make signoff` | the flow to GDS, both ECOs, each revision's sign-off run and own checks, and the hand-off views |
-| `make views` | the hand-off views of the three revisions and their check |
+| `make place` | r14 |
+| `make signoff` | r14 |
+| `make views` | r14 |
 
 Every result goes under `build/`: the 1.30 ns flow into `build/ogd/`, the ECOs into `build/ogd/eco/` and
 `build/ogd/eco_833/`, the views into a `views/` folder beside each final database, and the sign-off reports into
