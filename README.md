@@ -14,7 +14,8 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 **Release 1.1.1** (tag `v1.1.1`). All three revisions are signed off. In run r14, one `make signoff` from an empty
 build folder at commit `2a0b120` rebuilt every stage and gave SIGNOFF PASS under `--release` for
 `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 94 cells) and `signoff/ogd_eco_833.toml`
-(1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that of r11 or r13. `signoff/pending` is empty.
+(1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that of r11 or r13.
+`signoff/pending` is empty.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
@@ -22,6 +23,8 @@ Open points, each with its figures in the known limitations of the integration n
 - the drop rests on the committed bump lattice and on the SRAMs' Liberty power;
 - SRAM timing is typical-only, so every slack through an SRAM is an estimate;
 - the LEF abstract's size is the bounding box of the L;
+- about 40 um2 of cell area is left under the 54% utilization limit;
+- no region holds the logic to the planned split, and 2,800 um2 at the southwest of the corner square stays empty;
 - 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal;
 - two control mutants survive that no stream can catch, and 280 flops of never-selected contexts stay in the netlist;
 - the Liberty models cover the functional mode only, and their writer's order of arcs is not fixed from run to run;
@@ -72,11 +75,11 @@ design, bench, coverage and mutant checks, a read of both ECO configurations, th
 placement with the sign-off command's early check, the floorplan and bump checks, and the unit tests of the own
 checks.
 
-| command | r14 |
+| command | does |
 |---|---|
-| `make place` | r14 |
-| `make signoff` | r14 |
-| `make views` | r14 |
+| `make place` | the flow through detailed placement |
+| `make signoff` | the flow to GDS, both ECOs, each revision's sign-off run and own checks, and the hand-off views |
+| `make views` | the hand-off views of the three revisions and their check |
 
 Every result goes under `build/`: the 1.30 ns flow into `build/ogd/`, the ECOs into `build/ogd/eco/` and
 `build/ogd/eco_833/`, the views into a `views/` folder beside each final database, and the sign-off reports into
