@@ -41,7 +41,15 @@ Record passed 17 of 17 in each, and every own check passed on all three revision
 equals that of r11 (1.30 ns, 1.25 ns) or r13 (1.20 ns) byte for byte, and the SPEF and GDS files differ only in
 their time stamps. The figures equal those of release 1.1: setup +39.398, +25.631 and +4.716 ps and hold +5.242,
 +8.003 and +8.005 ps at 1.30, 1.25 and 1.20 ns. The run ran on ``2a0b120``, and the tag ``v1.1.1`` is on the commit
-that holds this release's documents. Between the two only documents and run records changed, and no stage key.
+that holds this release's documents, ``7356fb2``. Between the two only documents and run records changed, and no
+stage key.
+
+CI (``bash .ci/run`` with an empty HOME, in a fresh clone of ``7356fb2``) passed in 35 min 14 s. It ran
+``signoff run --only lock,design,bench,coverage,mutants`` (all five passed, with the two listed control mutants
+surviving and 484 nodes per 1,000 cycles), ``signoff validate`` on both ECO configurations, the bin order proof,
+the flow through placement, the early sign-off run on the placed database (lock, placement, exceptions,
+constrained and sdc passed), the floorplan check (51.9% placed utilization, as in r14), the bump check and the 24
+tests of the project's own checks.
 
 The four-state reset check is not part of ``make signoff``, and passed on its own at ``2a0b120``. This is now
 listed among the known limitations, with the unstable order of two hold groups in one Liberty model that the

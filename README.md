@@ -11,11 +11,11 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 
 ## Status
 
-**Release 1.1.1** (tag `v1.1.1`). All three revisions are signed off. In run r14, one `make signoff` from an empty
-build folder at commit `2a0b120` rebuilt every stage and gave SIGNOFF PASS under `--release` for
-`signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 94 cells) and `signoff/ogd_eco_833.toml`
-(1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that of r11 or r13.
-`signoff/pending` is empty.
+**Release 1.1.1** (tag `v1.1.1` on `7356fb2`, where CI passed). All three revisions are signed off. In run r14, one
+`make signoff` from an empty build folder at commit `2a0b120` rebuilt every stage and gave SIGNOFF PASS under
+`--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 94 cells) and
+`signoff/ogd_eco_833.toml` (1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that
+of r11 or r13. `signoff/pending` is empty.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
