@@ -49,7 +49,8 @@ CI (``bash .ci/run`` with an empty HOME, in a fresh clone of ``7356fb2``) passed
 surviving and 484 nodes per 1,000 cycles), ``signoff validate`` on both ECO configurations, the bin order proof,
 the flow through placement, the early sign-off run on the placed database (lock, placement, exceptions,
 constrained and sdc passed), the floorplan check (51.9% placed utilization, as in r14), the bump check and the 24
-tests of the project's own checks.
+tests of the project's own checks. The placed picture drawn from CI's placed database equals
+``runs/ogd_layout.png`` byte for byte.
 
 The four-state reset check is not part of ``make signoff``, and passed on its own at ``2a0b120``. This is now
 listed among the known limitations, with the unstable order of two hold groups in one Liberty model that the
