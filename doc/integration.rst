@@ -193,6 +193,13 @@ Netlist and verification
   ``8c15553``.
 - ``eco/round.tcl`` repeats three report lines of ``flow/global_route.tcl``. The global route script keys the
   signed-off 1.30 ns build, so they stay.
+- ``eco/repair.tcl`` and ``eco/repair_833.tcl`` repeat their first 18 lines (sourced scripts, folders, the
+  start listing). Each script keys its revision's signed-off repair stage, so they stay.
+- ``make signoff`` checks neither the routed utilization of the 1.25 ns revision nor its drop with the bump lattice
+  at a 20 um phase. Both figures stand from r11 (53.9%; 1.38% VDD, 1.53% VSS), whose database r14 rebuilt equal
+  byte for byte.
+- ``make views`` builds up to four views at once with ``NUM_THREADS`` threads each, so at 8 threads it asks for
+  32 threads while they run, more than a 15-core build machine has.
 
 Building
 ========
