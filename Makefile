@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan macros pins power_grid scan global_place place image check_floorplan early bumps check_bumps \
-	prove_bin_order signoff_ci ci test clean FORCE
+	prove_bin_order fourstate signoff_ci ci test clean FORCE
 
 BUILD_DIR  ?= build/$(DESIGN)$(if $(filter-out 4,$(LANES)),-lanes$(LANES))
 REPORT_DIR  = $(BUILD_DIR)/reports
@@ -132,15 +132,20 @@ prove_bin_order:
 	@mkdir -p build/formal
 	sby --link -f --prefix build/formal/bin_order tb/ogd_bin_order.sby
 
+# Four-state simulation of the RTL: no control output may be unknown once both resets have acted (2 s)
+fourstate:
+	python3 scripts/fourstate_sim.py --out build/fourstate
+
 signoff_ci:
 	signoff run signoff/ogd.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
-# CI: sign-off of the sources, the ECO configurations read, the bin order proof, the flow through placement, the
-# early sign-off of the placed database, own checks
+# CI: sign-off of the sources, the ECO configurations read, the bin order proof, the four-state reset check, the flow
+# through placement, the early sign-off of the placed database, own checks
 ci: signoff_ci
 	signoff validate signoff/ogd_eco.toml
 	signoff validate signoff/ogd_eco_833.toml
 	$(MAKE) prove_bin_order
+	$(MAKE) fourstate
 	$(MAKE) place
 	$(MAKE) early
 	$(MAKE) check_floorplan

@@ -188,18 +188,10 @@ Netlist and verification
 - The model writer's order of timing groups is not fixed from run to run. In r14 the fast model of the 1.25 ns
   revision listed the two hold groups of ``reg_rst_n`` (against ``clk`` and ``reg_clk``) in the other order than
   in r11, with the same values, so a rebuilt model can differ from the released one in its text alone.
-- ``make signoff`` runs every own check but the four-state reset check (``python3 scripts/fourstate_sim.py``),
-  which runs on its own and passed at the commit of r14. It reads only the RTL, which has not changed since
-  ``8c15553``.
 - ``eco/round.tcl`` repeats three report lines of ``flow/global_route.tcl``. The global route script keys the
   signed-off 1.30 ns build, so they stay.
 - ``eco/repair.tcl`` and ``eco/repair_833.tcl`` repeat their first 18 lines (sourced scripts, folders, the
   start listing). Each script keys its revision's signed-off repair stage, so they stay.
-- ``make signoff`` checks neither the routed utilization of the 1.25 ns revision nor its drop with the bump lattice
-  at a 20 um phase. Both figures stand from r11 (53.9%; 1.38% VDD, 1.53% VSS), whose database r14 rebuilt equal
-  byte for byte.
-- ``make views`` builds up to four views at once with ``NUM_THREADS`` threads each, so at 8 threads it asks for
-  32 threads while they run, more than a 15-core build machine has.
 
 Building
 ========
@@ -237,25 +229,33 @@ revision's flags (``--release`` for a release). ``SIGNOFF_OUT`` picks the folder
    * - ``make synth``, ``make place``
      - synthesis, and the flow through detailed placement, into ``build/ogd/``
    * - ``make signoff``
-     - the whole flow to GDS, the sign-off command and own checks at 1.30 ns, then both ECOs, their sign-off and
-       own checks, and the views
+     - the four-state reset check, the whole flow to GDS, the sign-off command and own checks at 1.30 ns, then both
+       ECOs, their sign-off and the same own checks, and the views
    * - ``make views``
      - hand-off views of the three revisions (LEF, Liberty at SS and FF, standalone SDC, links to GDS, netlist
-       and SPEF) and their check
+       and SPEF) and their check, in up to four sessions side by side that share ``NUM_THREADS``
    * - ``make ci``
      - what ``bash .ci/run`` runs once the tools are installed
    * - ``make check_routed``
      - the floorplan check and the utilization on the routed layout
+   * - ``make drop_phase``
+     - the sign-off command's drop check of the 1.30 ns layout with the bump lattice at a 20 um phase
    * - ``make scan_shift``, ``make check_chains``
      - scan shift through every chain of the final netlist, and the chains of the final layout against the scan
        targets
    * - ``make prove_bin_order``
      - proof that the bins of every node fire in order, with ``prior`` clear at bin 0
+   * - ``make fourstate``
+     - four-state reset check of the RTL in Icarus (``scripts/fourstate_sim.py``, 2 s)
    * - ``make image``, ``make routed_image``
      - pictures of the placed and routed layout in ``runs/``
    * - ``make eco``, ``make eco_signoff``, ``make eco_scan_shift``
      - the 1.25 ns ECO into ``build/ogd/eco/``, its own limits check, its sign-off with
        ``signoff/ogd_eco.toml``, and scan shift through its netlist
+   * - ``make eco_routed``, ``make eco_chains``
+     - the floorplan check and utilization, and the scan chain check, of the 1.25 ns layout
+   * - ``make eco_drop_phase``
+     - the sign-off command's drop check of the 1.25 ns layout with the bump lattice at a 20 um phase
    * - ``make eco_833``, ``make eco_833_signoff``
      - the 1.20 ns ECO into ``build/ogd/eco_833/``, its own limits check, and its sign-off with
        ``signoff/ogd_eco_833.toml``
@@ -276,7 +276,5 @@ revision's flags (``--release`` for a release). ``SIGNOFF_OUT`` picks the folder
      - regenerates ``tests/cases/``
    * - ``python3 model/test_model.py``
      - tests of the model
-   * - ``python3 scripts/fourstate_sim.py``
-     - four-state reset check in Icarus
    * - ``python3 scripts/ir_map.py``
      - drop map (PNG and text) from a sign-off run's pin voltages

@@ -16,7 +16,7 @@ ECO_SLVT_MAX_PCT = 32
 
 export ECO_DIR ECO_REPORT_DIR ECO_SDC ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLVT_MAX_PCT
 
-.PHONY: eco eco_sdc eco_repair eco_route eco_finish eco_scan_shift eco_signoff
+.PHONY: eco eco_sdc eco_repair eco_route eco_finish eco_scan_shift eco_routed eco_chains eco_drop_phase eco_signoff
 
 # The flow's finish stage writes the parasitics beside the frozen database.
 $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb
@@ -94,6 +94,21 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 # Scan shift through every chain of the ECO's netlist, whose hold buffers may sit on the chains
 eco_scan_shift: $(ECO_DIR)/final.v
 	$(call scan_shift_run,$(ECO_DIR)/final.v,$(ECO_DIR)/scan_shift)
+
+# Own checks of an ECO's layout in its folder $(2), named after $(1): the floorplan targets and utilization of the L
+# core on the routed layout with fill counted as free area, and the scan chains against the scan targets
+define eco_layout_checks
+$(1)_routed: $(2)/final.def
+	python3 scripts/check_floorplan.py $(2)/final.def --lef $(LEFS)
+
+$(1)_chains: $(2)/final.def
+	python3 scripts/check_floorplan.py $(2)/final.def --lef $(LEFS) --chains $(REPORT_DIR)/scan_chains.txt
+endef
+
+$(eval $(call eco_layout_checks,eco,$(ECO_DIR)))
+
+# Static drop of the ECO's layout with the bump lattice at a 20 um phase
+$(eval $(call drop_phase_rule,eco_drop_phase,$(ECO_DIR),ogd_eco,-D build=$(BUILD_DIR)))
 
 # The sign-off run waits for the ECO's database, not for its own limits check.
 eco_signoff: $(ECO_VIEWS) $(ECO_SDC)

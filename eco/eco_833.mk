@@ -55,22 +55,10 @@ eco_833: $(ECO833_VIEWS) $(ECO833_SDC)
 eco_833_scan_shift: $(ECO833_DIR)/final.v
 	$(call scan_shift_run,$(ECO833_DIR)/final.v,$(ECO833_DIR)/scan_shift)
 
-# Floorplan targets and utilization of the L core on the ECO's routed layout, fill counted as free area
-eco_833_routed: $(ECO833_DIR)/final.def
-	python3 scripts/check_floorplan.py $(ECO833_DIR)/final.def --lef $(LEFS)
-
-# Scan chains of the ECO's layout against the scan targets
-eco_833_chains: $(ECO833_DIR)/final.def
-	python3 scripts/check_floorplan.py $(ECO833_DIR)/final.def --lef $(LEFS) --chains $(REPORT_DIR)/scan_chains.txt
-
-# Static drop of the ECO's layout with the bump lattice at a 20 um phase, which the chip has not promised: the
-# sign-off command's drop check alone, on feed points written into the build folder
-ECO833_PHASE_BUMPS = $(ECO833_DIR)/bumps_phase20.toml
-
-eco_833_drop_phase: $(ECO833_DIR)/final.odb
-	python3 scripts/bump_sources.py $(PLACED_DEF) --pitch $(BUMP_PITCH) --first 20 --out $(ECO833_PHASE_BUMPS)
-	signoff run signoff/ogd_eco_833.toml -D build=$(BUILD_DIR) -D bumps=$(ECO833_PHASE_BUMPS) --only ir \
-		--out $(SIGNOFF_OUT)/ogd_eco_833_phase20
+# Floorplan targets and utilization of the L core on the ECO's routed layout, its scan chains, and its static drop
+# with the bump lattice at a 20 um phase
+$(eval $(call eco_layout_checks,eco_833,$(ECO833_DIR)))
+$(eval $(call drop_phase_rule,eco_833_drop_phase,$(ECO833_DIR),ogd_eco_833,-D build=$(BUILD_DIR)))
 
 eco_833_signoff: $(ECO833_VIEWS) $(ECO833_SDC)
 	signoff run signoff/ogd_eco_833.toml -D build=$(BUILD_DIR) $(ECO833_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd_eco_833

@@ -38,7 +38,8 @@ export SCAN_CHAINS CTS_ROOT_BUFFER CTS_BUFFERS SETUP_MARGIN ROUTE_SETUP_MARGIN H
 export ROUTING_ADJUSTMENT ROUTE_ITERATIONS FILL_CELLS CELL_GDS GDS_EMPTY NUM_THREADS
 export ECO_PERIOD_PS SLVT_MAX_PCT ECO_TOUCH_MAX_PCT
 
-.PHONY: stitch cts global_route detail_route finish route scan_shift eco_room routed_image check_chains check_routed signoff
+.PHONY: stitch cts global_route detail_route finish route scan_shift eco_room routed_image check_chains check_routed \
+	drop_phase signoff
 
 stitch_INPUTS   = $(BUILD_DIR)/8_placed.odb constraints/func.sdc constraints/common.sdc
 stitch_SETTINGS = SCAN_CELL SCAN_CHAINS DONT_USE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
@@ -101,6 +102,26 @@ eco_room: $(BUILD_DIR)/final.odb
 check_routed: $(BUILD_DIR)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --lef $(LEFS)
 
+# Static drop of a revision's layout with the bump lattice at a phase of BUMP_PHASE um, which the chip has not
+# promised: the sign-off command's drop check alone. The feed points, and a copy of the revision's configuration
+# that includes them in place of the committed ones, are written into the revision's folder. $(1) is the target,
+# $(2) the revision's folder, $(3) the name of its configuration and $(4) the settings that the run takes.
+BUMP_PHASE = 20
+
+define drop_phase_rule
+$(1): $(2)/final.odb
+	python3 scripts/bump_sources.py $(PLACED_DEF) --pitch $(BUMP_PITCH) --first $(BUMP_PHASE) \
+		--out $(2)/bumps_phase$(BUMP_PHASE).toml
+	sed -e '/^include = /s|"signoff/ogd_bumps.toml"|"$(2)/bumps_phase$(BUMP_PHASE).toml"|' \
+		-e '/^include = /s|"\$$$$bumps"|"$(2)/bumps_phase$(BUMP_PHASE).toml"|' signoff/$(3).toml \
+		> $(2)/$(3)_phase$(BUMP_PHASE).toml
+	test "$$$$(diff signoff/$(3).toml $(2)/$(3)_phase$(BUMP_PHASE).toml | grep -c '^> include = ')" = 1 || \
+		{ echo "the copy of signoff/$(3).toml does not include the feed points of the $(BUMP_PHASE) um phase"; exit 1; }
+	signoff run $(2)/$(3)_phase$(BUMP_PHASE).toml $(4) --only ir --out $$(SIGNOFF_OUT)/$(3)_phase$(BUMP_PHASE)
+endef
+
+$(eval $(call drop_phase_rule,drop_phase,$(BUILD_DIR),ogd,))
+
 # Sign-off of the final layout, then our own checks, then the same for the 1.25 ns and the 1.20 ns ECO. Every check
 # runs, and any failure fails the target: a revision's failed own check does not keep the sign-off command from the
 # next revision. The ECO's detailed routing and a sign-off run do not fit in 47 GB side by side (r11), so the ECOs
@@ -114,16 +135,21 @@ SIGNOFF_OUT          ?= build/signoff
 
 signoff: $(FINAL_VIEWS)
 	status=0; \
+	$(MAKE) fourstate || status=1; \
 	signoff run signoff/ogd.toml $(OGD_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ogd || status=1; \
 	$(MAKE) scan_shift || status=1; \
 	$(MAKE) check_floorplan || status=1; \
 	$(MAKE) check_routed || status=1; \
 	$(MAKE) check_chains || status=1; \
 	$(MAKE) check_bumps || status=1; \
+	$(MAKE) drop_phase || status=1; \
 	$(MAKE) eco_room || status=1; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) eco_scan_shift || status=1; \
+	$(MAKE) eco_routed || status=1; \
+	$(MAKE) eco_chains || status=1; \
+	$(MAKE) eco_drop_phase || status=1; \
 	$(MAKE) eco_833 || status=1; \
 	$(MAKE) eco_833_signoff || status=1; \
 	$(MAKE) eco_833_scan_shift || status=1; \

@@ -8,8 +8,10 @@ ECO_VIEWS_DIR ?= $(ECO_DIR)/views
 ECO833_VIEWS_DIR ?= $(ECO833_DIR)/views
 VIEW_MODES     = func shift
 VIEW_CORNERS   = slow fast
-# Sessions side by side, each about 1.6 GB
-VIEW_JOBS      = 4
+# Sessions side by side, each about 1.6 GB, which share NUM_THREADS: at most four, each with an equal share
+VIEW_JOBS      := $(shell n=$(NUM_THREADS); echo $$(( n < 4 ? n : 4 )))
+VIEW_THREADS   := $(shell echo $$(( $(NUM_THREADS) / $(VIEW_JOBS) )))
+VIEW_OPENROAD   = OMP_NUM_THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
 
 # The sign-off helper that the constraints source for their port budgets
 SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
@@ -27,7 +29,7 @@ view_files = $(1)/$(DESIGN).lef \
 
 # One OpenROAD session: $(1) script in flow/, $(2) log, $(3) its settings
 view_run = mkdir -p $(dir $(2)) && \
-	$(3) $(OPENROAD) flow/$(1).tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
+	$(3) $(VIEW_OPENROAD) flow/$(1).tcl > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 
 # Views of one revision: $(1) views folder, $(2) final database folder, $(3) functional constraints, $(4) name.
 # The views take the database and its constraints as they stand, so make views never runs the flow again. Their

@@ -71,14 +71,14 @@ which the project needs and does not contain. Only its verdict SIGNOFF PASS coun
 ## Commands
 
 The test command is `bash .ci/run`. It installs what it uses and runs `make ci`: the sign-off command's lock,
-design, bench, coverage and mutant checks, a read of both ECO configurations, the bin order proof, the flow through
-placement with the sign-off command's early check, the floorplan and bump checks, and the unit tests of the own
-checks.
+design, bench, coverage and mutant checks, a read of both ECO configurations, the bin order proof, the four-state
+reset check, the flow through placement with the sign-off command's early check, the floorplan and bump checks, and
+the unit tests of the own checks.
 
 | command | does |
 |---|---|
 | `make place` | the flow through detailed placement |
-| `make signoff` | the flow to GDS, both ECOs, each revision's sign-off run and own checks, and the hand-off views |
+| `make signoff` | the four-state reset check, the flow to GDS, both ECOs, each revision's sign-off run and the same own checks, and the hand-off views |
 | `make views` | the hand-off views of the three revisions and their check |
 
 Every result goes under `build/`: the 1.30 ns flow into `build/ogd/`, the ECOs into `build/ogd/eco/` and
