@@ -2,6 +2,24 @@
 Diopside-OGD release notes
 ==========================
 
+Since release 1.1.1 (not released)
+==================================
+
+Release 1.1.2 is to make ``make signoff`` the one command that remakes every figure of the hand-off table. It is
+not tagged: its release run r15 found that the 1.30 ns layout, rebuilt on the current build machine, differs from
+r14's from detailed routing on (runs/r15), and a rebuild that differs must be explained before a tag. Nothing in
+the design changed, and commit ``0bcdf1a`` changes no stage key (shown in r15).
+
+- ``make signoff`` runs the four-state reset check (``make fourstate``, 2 s), which ``make ci`` runs too.
+- The 1.25 ns revision gets the floorplan check with its routed utilization (``make eco_routed``) and the scan chain
+  check (``make eco_chains``), from one make macro that the 1.20 ns revision's checks now share.
+- Every revision gets the sign-off command's drop check with the bump lattice at a 20 um phase (``make
+  drop_phase``, ``make eco_drop_phase``, ``make eco_833_drop_phase``), from one make macro. It writes a copy of
+  the revision's configuration that includes the feed points of that phase into the revision's build folder, and
+  fails if the copy does not.
+- ``make views`` runs at most four sessions, each with an equal share of ``NUM_THREADS``, so it never asks for more
+  threads than that. The views of the 1.30 ns revision were equal byte for byte either way (r15).
+
 Release 1.1.1
 =============
 

@@ -25,6 +25,7 @@ r13   dfe9b5b  ECO at 1.20 ns       +0.005    0      +0.008  0         0      11
 r14   2a0b120  GDS, SIGNOFF PASS    +0.039    0      +0.005  0         0      11,868       rebuild from empty
 r14   2a0b120  ECO, SIGNOFF PASS    +0.026    0      +0.008  0         0      11,871       rebuild from empty
 r14   2a0b120  ECO, SIGNOFF PASS    +0.005    0      +0.008  0         0      11,871       rebuild from empty
+r15   0bcdf1a  1.30 ns final, stop  +0.045    0      +0.006  0         .      11,868       rebuild differs
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
@@ -35,3 +36,6 @@ be rebuilt as they were; r11 was built from ``14d9ea7`` on main and replaces the
 databases of both revisions, and the 1.25 ns figures equal those of the r11 ECO row. The r13 ECO ran on the r11
 database; its commit is that of the round's scripts. The three r14 rows are the 1.30, 1.25 and 1.20 ns
 revisions, all rebuilt from an empty build folder.
+
+The r15 row's slacks are those of the flow's own extraction at the finish stage, since no sign-off run followed;
+its databases were built at ``5ff2fde``, whose stage inputs equal those of ``0bcdf1a``.

@@ -17,8 +17,18 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 `signoff/ogd_eco_833.toml` (1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that
 of r11 or r13. `signoff/pending` is empty.
 
+Since the tag, `make signoff` also runs the four-state reset check, the floorplan and scan chain checks of the
+1.25 ns layout, and the drop with the bump lattice at a 20 um phase for every revision (commit `0bcdf1a`). Its
+release run r15 was stopped after the 1.30 ns flow: rebuilt on the current build machine, the 1.30 ns layout
+differs from r14's from detailed routing on, so release 1.1.2 is not tagged and the figures below stay r14's
+(runs/r15). Global routing, detailed routing and finish each repeat themselves byte for byte on that machine, so
+the difference lies in the machine, not in a committed file. The rebuilt 1.30 ns layout gave SIGNOFF PASS under `--release` with record 17 of 17 (setup
++44.9 ps, hold +6.3 ps), and its drop with the bumps at a 20 um phase is 1.36% VDD, 1.51% VSS.
+
 Open points, each with its figures in the known limitations of the integration notes:
 
+- a rebuild on the current build machine does not give r14's routed layout (r15), and the released databases have
+  no recorded hashes to compare with;
 - setup at 1.20 ns is +4.7 ps, and hold at FF at 1.30 ns is +5.2 ps, against the 5 ps kept for chip timing;
 - the drop rests on the committed bump lattice and on the SRAMs' Liberty power;
 - SRAM timing is typical-only, so every slack through an SRAM is an estimate;
@@ -29,15 +39,14 @@ Open points, each with its figures in the known limitations of the integration n
 - two control mutants survive that no stream can catch, and 280 flops of never-selected contexts stay in the netlist;
 - the Liberty models cover the functional mode only, and their writer's order of arcs is not fixed from run to run;
 - `eco/round.tcl` repeats three report lines of `flow/global_route.tcl`;
-- no grade faster than 1.20 ns was tried;
-- `make signoff` does not run the four-state reset check, which runs on its own.
+- no grade faster than 1.20 ns was tried.
 
 ## Targets and measured results
 
 Figures are from r14 (commit `2a0b120`), each revision from its own sign-off run and own checks, except the drop
-with the bumps at a 20 um phase and the utilization of the 1.25 ns revision, which `make signoff` does not check
-(r11). The four-state check is not part of `make signoff` either and ran on its own at the same commit. The RTL last
-changed at `8c15553`.
+with the bumps at a 20 um phase and the utilization of the 1.25 ns revision, which the `make signoff` of that
+commit did not check (r11). The four-state check ran on its own at the same commit. The RTL last changed at
+`8c15553`.
 
 | target | limit | 1.30 ns | 1.25 ns | 1.20 ns | run |
 |---|---|---|---|---|---|
