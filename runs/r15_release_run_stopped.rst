@@ -97,8 +97,8 @@ Does a stage repeat itself here?
 Global routing, detailed routing and the finish stage each repeat themselves byte for byte on this machine at 8
 threads, and the placed database equals r15's CI build (below) byte for byte. ``0bcdf1a`` and ``5ff2fde`` have
 the stage inputs of ``2a0b120``, on which r14 ran. So the divergence comes neither from a committed file nor from
-a run-to-run variation of these stages: it comes from the build machine. This session's machine was installed
-afresh (its tool wrappers are dated at the start of the session), with an AMD EPYC processor that has AVX2 and FMA
+a run-to-run variation of these stages: it comes from the build machine. The machine of r15 was installed
+afresh (its tool wrappers are dated 20:56 UTC on the day of the run, 86 minutes before it began), with an AMD EPYC processor that has AVX2 and FMA
 and no AVX-512, OpenROAD 26Q2, Yosys 0.69 and KLayout 0.30.8. Which part of it differs from r14's machine, the
 processor, a tool build or a kit file, is not known: r14 recorded neither its processor nor any hash of its
 tools, kit files or databases, and its build folder is gone. Whether any database before detailed routing differs
