@@ -26,7 +26,9 @@ export RAIL_PITCH STRAP_PITCH M5_STRAP_PITCH SRAM_STRAP_PITCH MESH_PITCH MESH_WI
 export OMP_NUM_THREADS = $(NUM_THREADS)
 
 YOSYS    = yosys -q -l
-OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+# OpenROAD with $(1) threads
+openroad_threads = openroad -no_init -no_splash -exit -threads $(1)
+OPENROAD = $(call openroad_threads,$(NUM_THREADS))
 
 all: place
 

@@ -95,17 +95,8 @@ eco: $(ECO_VIEWS) $(ECO_SDC)
 eco_scan_shift: $(ECO_DIR)/final.v
 	$(call scan_shift_run,$(ECO_DIR)/final.v,$(ECO_DIR)/scan_shift)
 
-# Own checks of an ECO's layout in its folder $(2), named after $(1): the floorplan targets and utilization of the L
-# core on the routed layout with fill counted as free area, and the scan chains against the scan targets
-define eco_layout_checks
-$(1)_routed: $(2)/final.def
-	python3 scripts/check_floorplan.py $(2)/final.def --lef $(LEFS)
-
-$(1)_chains: $(2)/final.def
-	python3 scripts/check_floorplan.py $(2)/final.def --lef $(LEFS) --chains $(REPORT_DIR)/scan_chains.txt
-endef
-
-$(eval $(call eco_layout_checks,eco,$(ECO_DIR)))
+# Floorplan targets and utilization of the L core on the ECO's routed layout, and its scan chains
+$(eval $(call layout_checks,eco_routed,eco_chains,$(ECO_DIR)))
 
 # Static drop of the ECO's layout with the bump lattice at a 20 um phase
 $(eval $(call drop_phase_rule,eco_drop_phase,$(ECO_DIR),ogd_eco,-D build=$(BUILD_DIR)))

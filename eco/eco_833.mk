@@ -57,7 +57,7 @@ eco_833_scan_shift: $(ECO833_DIR)/final.v
 
 # Floorplan targets and utilization of the L core on the ECO's routed layout, its scan chains, and its static drop
 # with the bump lattice at a 20 um phase
-$(eval $(call eco_layout_checks,eco_833,$(ECO833_DIR)))
+$(eval $(call layout_checks,eco_833_routed,eco_833_chains,$(ECO833_DIR)))
 $(eval $(call drop_phase_rule,eco_833_drop_phase,$(ECO833_DIR),ogd_eco_833,-D build=$(BUILD_DIR)))
 
 eco_833_signoff: $(ECO833_VIEWS) $(ECO833_SDC)

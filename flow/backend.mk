@@ -81,10 +81,6 @@ scan_shift_run = python3 scripts/scan_shift_sim.py $(1) --chains $(REPORT_DIR)/s
 scan_shift: $(BUILD_DIR)/final.v
 	$(call scan_shift_run,$(BUILD_DIR)/final.v,$(BUILD_DIR)/scan_shift)
 
-# Scan chains of the final layout against the scan targets
-check_chains: $(BUILD_DIR)/final.def
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --lef $(LEFS) --chains $(REPORT_DIR)/scan_chains.txt
-
 # Picture of the routed layout
 ROUTED_IMAGE = runs/ogd_routed.png
 
@@ -98,9 +94,17 @@ eco_room: $(BUILD_DIR)/final.odb
 	grep -E "^(logic cells|slow corner|instances on|eco room)" $(LOG_DIR)/eco_room.log || tail -n 20 $(LOG_DIR)/eco_room.log; \
 	exit $$status
 
-# Floorplan targets and utilization on the routed layout, with fill counted as free area
-check_routed: $(BUILD_DIR)/final.def
-	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def --lef $(LEFS)
+# Own checks of a revision's layout in its folder $(3): the floorplan targets and utilization of the L core on the
+# routed layout with fill counted as free area (target $(1)), and the scan chains against the scan targets ($(2))
+define layout_checks
+$(1): $(3)/final.def
+	python3 scripts/check_floorplan.py $(3)/final.def --lef $(LEFS)
+
+$(2): $(3)/final.def
+	python3 scripts/check_floorplan.py $(3)/final.def --lef $(LEFS) --chains $(REPORT_DIR)/scan_chains.txt
+endef
+
+$(eval $(call layout_checks,check_routed,check_chains,$(BUILD_DIR)))
 
 # Static drop of a revision's layout with the bump lattice at a phase of BUMP_PHASE um, which the chip has not
 # promised: the sign-off command's drop check alone. The feed points, and a copy of the revision's configuration

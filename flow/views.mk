@@ -11,7 +11,7 @@ VIEW_CORNERS   = slow fast
 # Sessions side by side, each about 1.6 GB, which share NUM_THREADS: at most four, each with an equal share
 VIEW_JOBS      := $(shell n=$(NUM_THREADS); echo $$(( n < 4 ? n : 4 )))
 VIEW_THREADS   := $(shell echo $$(( $(NUM_THREADS) / $(VIEW_JOBS) )))
-VIEW_OPENROAD   = OMP_NUM_THREADS=$(VIEW_THREADS) openroad -no_init -no_splash -exit -threads $(VIEW_THREADS)
+VIEW_OPENROAD   = OMP_NUM_THREADS=$(VIEW_THREADS) $(call openroad_threads,$(VIEW_THREADS))
 
 # The sign-off helper that the constraints source for their port budgets
 SIGNOFF_SDC_HELPER = /opt/signoff/sdc.tcl
