@@ -170,8 +170,8 @@ Power and layout
   this layout.
 - The databases of a release rebuild byte for byte only on a build machine like the one that made them. On the
   machine of r15, global routing, detailed routing and finish each repeat themselves byte for byte, and the
-  1.30 ns flow's figures up to global routing equal r14's, but its detailed routes differ from r14's (worst hold on the flow's extraction +6.3 ps
-  against +4.9 ps, and a 1.25 ns ECO of 114 cells against 94). Which part of the machine differs is not known,
+  1.30 ns flow's figures up to global routing equal r14's, but its detailed routes differ from r14's (worst hold
+  on the flow's extraction +6.3 ps against +4.9 ps, and a 1.25 ns ECO of 114 cells against 94). Which part of the machine differs is not known,
   since r14 recorded no hashes. ``runs/r15_sha256.txt`` lists the hashes of r15's databases, tools and kit files
   for the next comparison.
 

@@ -6,7 +6,7 @@ r15 was to be the release run of ``0bcdf1a``, which makes ``make signoff`` run t
 revision: the four-state reset check, the floorplan and scan chain checks of the 1.25 ns layout, and the drop with
 the bump lattice at a 20 um phase for all three revisions. The build folder of r14 was gone, so every stage had to
 be rebuilt. The rebuilt 1.30 ns layout differs from r14's from detailed routing on, and the run was stopped there
-to find the cause. Only the 1.30 ns revision was then signed off, on its rebuilt layout; release 1.1.2 was not
+to find the cause. Only the 1.30 ns revision was then signed off, on its rebuilt layout, under ``0bcdf1a``'s recipes; release 1.1.2 was not
 tagged.
 
 What ran
@@ -71,7 +71,9 @@ The divergence
 
 Every figure up to global routing that r11's record gives (hold buffers, cells, area) equals r15's, and the placed
 picture equals the committed one.
-The pixels that differ in the routed picture lie all over the standard-cell rows and none over the SRAMs. So the
+The pixels that differ in the routed picture lie all over the standard-cell rows and none over the SRAMs. The
+picture drawn from r15's final DEF with ``flow/image.py`` (as ``make routed_image`` draws it) is
+``runs/r15_routed.png``; ``runs/ogd_routed.png`` stays the released layout's. So the
 routes differ, and every slack read after routing follows them.
 
 Does a stage repeat itself here?
@@ -175,3 +177,7 @@ configurations, the bin order proof (both tasks PASS), the four-state reset chec
 through placement, the early sign-off run, the floorplan check (51.9% placed), the bump check and the 24 tests of
 the own checks. Its ``8_placed.odb`` and ``8_placed.def`` equal r15's byte for byte, and the placed picture that it
 drew equals ``runs/ogd_layout.png`` byte for byte.
+
+After the run, ``858e8be`` moved the three revisions' floorplan and scan chain checks into one macro and the views'
+OpenROAD command line onto the Makefile's; every expanded recipe and command line is unchanged, as ``make -n``
+showed before and after.

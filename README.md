@@ -22,8 +22,9 @@ Since the tag, `make signoff` also runs the four-state reset check, the floorpla
 release run r15 was stopped after the 1.30 ns flow: rebuilt on the current build machine, the 1.30 ns layout
 differs from r14's from detailed routing on, so release 1.1.2 is not tagged and the figures below stay r14's
 (runs/r15). Global routing, detailed routing and finish each repeat themselves byte for byte on that machine, so
-the difference lies in the machine, not in a committed file. The rebuilt 1.30 ns layout gave SIGNOFF PASS under `--release` with record 17 of 17 (setup
-+44.9 ps, hold +6.3 ps), and its drop with the bumps at a 20 um phase is 1.36% VDD, 1.51% VSS.
+the difference lies in the machine, not in a committed file. The rebuilt 1.30 ns layout gave SIGNOFF PASS under
+`--release` with record 17 of 17 (setup +44.9 ps, hold +6.3 ps), and its drop with the bumps at a 20 um phase is
+1.36% VDD, 1.51% VSS.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
