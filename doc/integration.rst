@@ -28,8 +28,8 @@ notes give their figures.
 
 For chip integration the three revisions share the LEF abstract (the three files are equal byte for byte), the pins
 and their places, the GDS outline, the supply mesh and the bump feed points: a chip floorplan made with one takes
-any other. They differ in their cells (the 1.25 ns ECO touched 94 cells, the 1.20 ns ECO 197), so each revision has
-its own Liberty models at SS and FF, standalone SDC, netlist, SPEF and GDS, which must be taken together from one
+any other. They differ in their cells (the 1.25 ns ECO touched 114 cells, the 1.20 ns ECO 202), so each revision
+has its own Liberty models at SS and FF, standalone SDC, netlist, SPEF and GDS, which must be taken together from one
 views folder. Take the slowest revision whose period is no longer than the chip's ``clk`` period: the 1.30 ns
 revision for a clock up to 770 MHz, the 1.25 ns one up to 800 MHz and the 1.20 ns one up to 833 MHz. Each is signed
 off at its own period, where a slower clock only adds setup slack, and none is signed off above 833 MHz.
@@ -40,9 +40,9 @@ Clocks and resets
 ``clk`` is the core clock: 770 MHz (1.30 ns) in the first revision, 800 MHz (1.25 ns) and 833 MHz (1.20 ns) in
 the ECO revisions. ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both run at 100 MHz.
 
-Hold at the fast corner is +5.2 ps in the 1.30 ns revision and +8.0 ps in the 1.25 ns and 1.20 ns ones, which
+Hold at the fast corner is +6.3 ps in the 1.30 ns revision and +8.2 ps in the 1.25 ns and 1.20 ns ones, which
 leaves room for the few ps by which flat timing of the chip reads hold inside a block worse than the block alone.
-Setup at the slow corner is +39.4 ps, +25.6 ps and +4.7 ps at each revision's own period, so the 1.20 ns revision
+Setup at the slow corner is +44.9 ps, +24.3 ps and +3.0 ps at each revision's own period, so the 1.20 ns revision
 leaves the least room for a chip whose own timing reads the block's paths slower than the block alone.
 
 ``rst_n`` and ``reg_rst_n`` may be asserted at any time, asynchronously, and must be held low for at least three
@@ -100,8 +100,9 @@ Supply
 static drop limit of 2% is judged with bumps feeding that mesh: a VDD and a VSS lattice at a 40 um pitch, the
 first VDD bump at (25, 25) um and the VSS lattice offset by 20 um from it, with 16 um pads, at the centres listed
 in ``signoff/ogd_bumps.toml``. With those feed points the drop at 1.25 ns is 1.25% on VDD and 1.58% on VSS, and with
-the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.20 ns it is 1.28% and 1.61%, and 1.40% and 1.56% at
-the 20 um phase. At 1.30 ns it is 1.23% and 1.55%. Fewer bumps, or bumps elsewhere, need a new drop analysis.
+the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.20 ns it is 1.28% and 1.61%, and 1.40% and 1.56% at the 20 um
+phase. At 1.30 ns it is 1.23% and 1.55%, and 1.36% and 1.51% at the 20 um phase. Fewer bumps, or bumps
+elsewhere, need a new drop analysis.
 
 Hand-off views
 ==============
@@ -144,12 +145,12 @@ Known limitations
 Timing
 ------
 
-- Setup at 1.20 ns is +4.7 ps at SS, the 1.20 ns ECO's 5 ps repair margin less the 0.4 ps by which its estimate
-  differed from sign-off. The worst paths are the input window and the bin decode loop of the lanes, and three
-  endpoints lie within 5 ps.
-- Hold at FF is +5.2 ps at 1.30 ns, just over the 5 ps kept for the chip's flat timing. The flow's own extraction
-  read +4.9 ps on ``scan_in[11]``, whose scan flops get no extra repair uncertainty, unlike the functional port
-  registers.
+- Setup at 1.20 ns is +3.0 ps at SS. The 1.20 ns ECO repaired to its 5 ps margin at global route, and detailed
+  routing took 2 ps of it; the flow's own extraction of the routed layout read +3.0 ps too. The worst path is the
+  bin decode loop of lane 0, from ``u_ctrl.decode_pending`` into ``u_decoder.candidate_ranges[57]``.
+- Hold at FF is +6.3 ps at 1.30 ns, 1.3 ps over the 5 ps kept for the chip's flat timing. The worst hold path
+  runs from ``lane[1].u_lane.u_decoder.context_state[1521]`` into the scan input of
+  ``lane[0].u_lane.u_map.gather_word[7]``, in both modes.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - No grade faster than 1.20 ns was tried. ``make eco_room`` counts every cell on a failing path: 4.97% of the cells
   at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where the repair touched 197, so the
@@ -158,7 +159,7 @@ Timing
 Power and layout
 ----------------
 
-- The drop analysis rests on the bump lattice in ``signoff/ogd_bumps.toml`` (1.58% on VSS at 1.25 ns, and 1.53%
+- The drop analysis rests on the bump lattice in ``signoff/ogd_bumps.toml`` (1.61% on VSS at 1.20 ns, and 1.56%
   with the lattice at a 20 um phase) and on the SRAM power that its Liberty states. Other feed points need a new
   analysis.
 - The routed utilization is 53.9% against 54%, so more hold or repair buffers have about 40 um2 of room (38 um2
@@ -168,12 +169,15 @@ Power and layout
 - The logic regions of the floorplan are not fenced, and global placement leaves about 2,800 um2 at the southwest
   of the corner square without cells, as the floorplan page describes. It costs no routing, timing or drop in
   this layout.
-- The databases of a release rebuild byte for byte only on a build machine like the one that made them. On the
-  machine of r15, global routing, detailed routing and finish each repeat themselves byte for byte, and the
-  1.30 ns flow's figures up to global routing equal r14's, but its detailed routes differ from r14's (worst hold
-  on the flow's extraction +6.3 ps against +4.9 ps, and a 1.25 ns ECO of 114 cells against 94). Which part of the machine differs is not known,
-  since r14 recorded no hashes. ``runs/r15_sha256.txt`` lists the hashes of r15's databases, tools and kit files
-  for the next comparison.
+- The databases of a release rebuild byte for byte only on a build machine like the one that made them. Release
+  1.1.2 was built on a machine whose detailed routes differ from those of release 1.1.1's machine, with every
+  committed input equal (runs/r15): its 1.30 ns setup slack is +44.9 ps against +39.4 ps, and its 1.25 ns ECO
+  touched 114 cells against 94. Which part of the machines differs is not known, since release 1.1.1 recorded no
+  hashes and its build is gone. ``runs/r15_sha256.txt`` and ``runs/r16_sha256.txt`` list the hashes of this
+  release's databases, views, tools and kit files, against which a rebuild can be compared.
+- ``runs/signoff.csv``, the figures that the sign-off command's record check compares with, holds release 1.1.1's
+  figures. Every figure of release 1.1.2 lies within the check's tolerance of them (record 17 of 17 in each
+  revision), but the file was not renewed with ``--record``, which takes one more sign-off run of each revision.
 
 Netlist and verification
 ------------------------
@@ -193,7 +197,9 @@ Netlist and verification
 - The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
 - The model writer's order of timing groups is not fixed from run to run. In r14 the fast model of the 1.25 ns
   revision listed the two hold groups of ``reg_rst_n`` (against ``clk`` and ``reg_clk``) in the other order than
-  in r11, with the same values, so a rebuilt model can differ from the released one in its text alone.
+  in r11, and in r16 the slow model of the 1.30 ns revision listed its two setup groups in the other order than
+  r15's build of the same database, each with the same values, so a rebuilt model can differ from the released
+  one in its text alone.
 - ``eco/round.tcl`` repeats three report lines of ``flow/global_route.tcl``. The global route script keys the
   signed-off 1.30 ns build, so they stay.
 - ``eco/repair.tcl`` and ``eco/repair_833.tcl`` repeat their first 18 lines (sourced scripts, folders, the
@@ -222,7 +228,8 @@ folder           contents
 ``runs/``        the table of runs and a record of each run that decided something
 ================ ================================================================================================
 
-``make signoff`` takes about four hours from an empty build folder on eight threads. ``SIGNOFF_FLAGS=--record``
+``make signoff`` takes about eight hours from an empty build folder on eight threads on the build machine of
+release 1.1.2 (2 h 30 min to the final 1.30 ns database in r15, 5 h 30 min for the rest in r16). ``SIGNOFF_FLAGS=--record``
 renews ``runs/signoff.csv``, and ``OGD_SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS`` and ``ECO833_SIGNOFF_FLAGS`` set each
 revision's flags (``--release`` for a release). ``SIGNOFF_OUT`` picks the folder of the sign-off reports.
 

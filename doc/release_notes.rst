@@ -2,23 +2,74 @@
 Diopside-OGD release notes
 ==========================
 
-Since release 1.1.1 (not released)
-==================================
+Release 1.1.2
+=============
 
-Release 1.1.2 is to make ``make signoff`` the one command that remakes every figure of the hand-off table. It is
-not tagged: its release run r15 found that the 1.30 ns layout, rebuilt on the current build machine, differs from
-r14's from detailed routing on (runs/r15), and a rebuild that differs must be explained before a tag. Nothing in
-the design changed, and commit ``0bcdf1a`` changes no stage key (shown in r15).
+Release 1.1.2 makes ``make signoff`` the one command that remakes every figure of the hand-off table, and takes
+the current build machine as the release's build machine. Nothing in the design changed: no RTL, constraint,
+floorplan, flow or ECO script, and no stage key or sign-off configuration.
+
+What changed
+------------
 
 - ``make signoff`` runs the four-state reset check (``make fourstate``, 2 s), which ``make ci`` runs too.
 - The 1.25 ns revision gets the floorplan check with its routed utilization (``make eco_routed``) and the scan chain
-  check (``make eco_chains``), from one make macro that the 1.20 ns revision's checks now share.
+  check (``make eco_chains``). One make macro gives these two checks to all three revisions.
 - Every revision gets the sign-off command's drop check with the bump lattice at a 20 um phase (``make
   drop_phase``, ``make eco_drop_phase``, ``make eco_833_drop_phase``), from one make macro. It writes a copy of
   the revision's configuration that includes the feed points of that phase into the revision's build folder, and
   fails if the copy does not.
 - ``make views`` runs at most four sessions, each with an equal share of ``NUM_THREADS``, so it never asks for more
-  threads than that. The views of the 1.30 ns revision were equal byte for byte either way (r15).
+  threads than that. The views of the 1.30 ns revision were equal byte for byte either way (runs/r15).
+- The views and the stages take their OpenROAD command line from one Makefile function.
+- ``runs/r15_sha256.txt`` and ``runs/r16_sha256.txt`` list the SHA-256 of every database of the release, of the
+  tools and of the kit files.
+
+The build machine
+-----------------
+
+The first release run of these recipes, r15, rebuilt the 1.30 ns flow from an empty build folder on the current
+build machine. Up to global routing its figures equal release 1.1.1's, but its detailed routes differ, and so do
+every figure read after routing and the 1.25 ns ECO that starts from it. Global routing, detailed routing and
+finish each repeat themselves byte for byte on that machine, and the stage inputs are those of release 1.1.1, so
+the difference comes from the machine (runs/r15). Which part of it differs is not known, since release 1.1.1
+recorded no hashes and its build is gone. The release figures are therefore this machine's, and the hashes of
+its databases, tools and kit files are committed with the release.
+
+Release run
+-----------
+
+``make signoff NUM_THREADS=8 OGD_SIGNOFF_FLAGS=--release ECO_SIGNOFF_FLAGS=--release ECO833_SIGNOFF_FLAGS=--release
+SIGNOFF_OUT=build/signoff/release_1_1_2`` ran in a fresh clone of ``713075d`` on r15's build folder (run r16). No
+stage of the 1.30 ns flow and not the 1.25 ns repair ran again; the 1.25 ns route and finish, the whole 1.20 ns ECO
+and every view did. It exited with status 0 after 5 h 30 min::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record passed 17 of 17 in each, and every own check passed on all three revisions. The figures, against release
+1.1.1's:
+
+=================================== ======================= ======================= =======================
+figure (release 1.1.1 in brackets)  1.30 ns                 1.25 ns                 1.20 ns
+=================================== ======================= ======================= =======================
+setup at SS                         +44.9 ps (+39.4)        +24.3 ps (+25.6)        +3.0 ps (+4.7)
+hold at FF                          +6.3 ps (+5.2)          +8.2 ps (+8.0)          +8.2 ps (+8.0)
+cells touched by the ECO            .                       114 (94)                202 (197)
+SLVT cells                          76 (76)                 142 (122)               218 (213)
+drop VDD, VSS, committed bumps      1.23%, 1.55% (equal)    1.25%, 1.58% (equal)    1.28%, 1.61% (equal)
+drop VDD, VSS, 20 um phase          1.36%, 1.51% (not run)  1.38%, 1.53% (equal)    1.40%, 1.56% (equal)
+routed utilization                  53.9% (equal)           53.9% (not run)         53.9% (equal)
+power at TT                         89.8 mW (equal)         91.8 mW (equal)         94.1 mW (equal)
+four-state reset check              pass (run on its own)   same RTL                same RTL
+=================================== ======================= ======================= =======================
+
+Setup at 1.20 ns is the figure that moved most: its ECO repaired to a 5 ps margin at global route, and detailed
+routing took 2 ps of it.
+
+The release run ran on ``713075d``, and the tag ``v1.1.2`` is on the commit that holds this release's documents.
+Between the two only documents and run records changed.
 
 Release 1.1.1
 =============

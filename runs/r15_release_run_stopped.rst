@@ -73,7 +73,7 @@ Every figure up to global routing that r11's record gives (hold buffers, cells, 
 picture equals the committed one.
 The pixels that differ in the routed picture lie all over the standard-cell rows and none over the SRAMs. The
 picture drawn from r15's final DEF with ``flow/image.py`` (as ``make routed_image`` draws it) is
-``runs/r15_routed.png``; ``runs/ogd_routed.png`` stays the released layout's. So the
+``runs/r15_routed.png`` (since r16, release 1.1.2's ``runs/ogd_routed.png``, drawn again by ``make routed_image`` and equal byte for byte); ``runs/ogd_routed.png`` stayed the released layout's until then. So the
 routes differ, and every slack read after routing follows them.
 
 Does a stage repeat itself here?
@@ -181,3 +181,5 @@ drew equals ``runs/ogd_layout.png`` byte for byte.
 After the run, ``858e8be`` moved the three revisions' floorplan and scan chain checks into one macro and the views'
 OpenROAD command line onto the Makefile's; every expanded recipe and command line is unchanged, as ``make -n``
 showed before and after.
+
+r16 finished this build as the release run of release 1.1.2.

@@ -25,7 +25,10 @@ r13   dfe9b5b  ECO at 1.20 ns       +0.005    0      +0.008  0         0      11
 r14   2a0b120  GDS, SIGNOFF PASS    +0.039    0      +0.005  0         0      11,868       rebuild from empty
 r14   2a0b120  ECO, SIGNOFF PASS    +0.026    0      +0.008  0         0      11,871       rebuild from empty
 r14   2a0b120  ECO, SIGNOFF PASS    +0.005    0      +0.008  0         0      11,871       rebuild from empty
-r15   0bcdf1a  1.30 ns final, stop  +0.045    0      +0.006  0         .      11,868       rebuild differs
+r15   0bcdf1a  1.30 ns final, stop  +0.045    0      +0.006  0         0      11,868       rebuild differs
+r16   713075d  GDS, SIGNOFF PASS    +0.045    0      +0.006  0         0      11,868       release 1.1.2
+r16   713075d  ECO, SIGNOFF PASS    +0.024    0      +0.008  0         0      11,871       release 1.1.2
+r16   713075d  ECO, SIGNOFF PASS    +0.003    0      +0.008  0         0      11,871       release 1.1.2
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
@@ -37,5 +40,7 @@ databases of both revisions, and the 1.25 ns figures equal those of the r11 ECO 
 database; its commit is that of the round's scripts. The three r14 rows are the 1.30, 1.25 and 1.20 ns
 revisions, all rebuilt from an empty build folder.
 
-The r15 row's slacks are those of the flow's own extraction at the finish stage, since no sign-off run followed;
-its databases were built at ``5ff2fde``, whose stage inputs equal those of ``0bcdf1a``.
+The r15 row's figures are those of the sign-off run of its rebuilt 1.30 ns layout; its databases were built at
+``5ff2fde``, whose stage inputs equal those of ``0bcdf1a``. The three r16 rows are the 1.30, 1.25 and 1.20 ns
+revisions of release 1.1.2: the 1.30 ns flow and the 1.25 ns repair are r15's databases, and every later stage
+was built in r16.

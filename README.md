@@ -11,26 +11,24 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 
 ## Status
 
-**Release 1.1.1** (tag `v1.1.1` on `7356fb2`, where CI passed). All three revisions are signed off. In run r14, one
-`make signoff` from an empty build folder at commit `2a0b120` rebuilt every stage and gave SIGNOFF PASS under
-`--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 94 cells) and
-`signoff/ogd_eco_833.toml` (1.20 ns, ECO of 197 cells), and every own check passed. Every figure below equals that
-of r11 or r13. `signoff/pending` is empty.
+**Release 1.1.2** (tag `v1.1.2`). All three revisions are signed off, and one `make signoff` now remakes
+every figure of the table below. In run r16 it ran at commit `713075d` with the release flags and gave SIGNOFF
+PASS under `--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 114 cells) and
+`signoff/ogd_eco_833.toml` (1.20 ns, ECO of 202 cells), with record 17 of 17 in each, and every own check passed.
+`signoff/pending` is empty.
 
-Since the tag, `make signoff` also runs the four-state reset check, the floorplan and scan chain checks of the
-1.25 ns layout, and the drop with the bump lattice at a 20 um phase for every revision (commit `0bcdf1a`). Its
-release run r15 was stopped after the 1.30 ns flow: rebuilt on the current build machine, the 1.30 ns layout
-differs from r14's from detailed routing on, so release 1.1.2 is not tagged and the figures below stay r14's
-(runs/r15). Global routing, detailed routing and finish each repeat themselves byte for byte on that machine, so
-the difference lies in the machine, not in a committed file. The rebuilt 1.30 ns layout gave SIGNOFF PASS under
-`--release` with record 17 of 17 (setup +44.9 ps, hold +6.3 ps), and its drop with the bumps at a 20 um phase is
-1.36% VDD, 1.51% VSS.
+r16 finished the build that r15 began from an empty folder on the current build machine. That machine is the
+build machine of this release: the 1.30 ns routed layout that it builds differs from release 1.1.1's from
+detailed routing on, while every stage repeats itself byte for byte on it (runs/r15), so the timing, drop and ECO
+figures below differ from release 1.1.1's. `runs/r15_sha256.txt` and `runs/r16_sha256.txt` list the hashes of
+every database of the release, of the tools and of the kit files, so that a rebuild can be compared byte for byte.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
-- a rebuild on the current build machine does not give r14's routed layout (r15), and the released databases have
-  no recorded hashes to compare with;
-- setup at 1.20 ns is +4.7 ps, and hold at FF at 1.30 ns is +5.2 ps, against the 5 ps kept for chip timing;
+- the databases rebuild byte for byte only on a build machine like this release's, and `runs/signoff.csv` still
+  holds release 1.1.1's figures, within whose tolerance every figure of r16 lies;
+- setup at 1.20 ns is +3.0 ps, 2 ps less than its ECO repaired for at global route, and hold at FF at 1.30 ns is
+  +6.3 ps, against the 5 ps kept for chip timing;
 - the drop rests on the committed bump lattice and on the SRAMs' Liberty power;
 - SRAM timing is typical-only, so every slack through an SRAM is an estimate;
 - the LEF abstract's size is the bounding box of the L;
@@ -44,33 +42,31 @@ Open points, each with its figures in the known limitations of the integration n
 
 ## Targets and measured results
 
-Figures are from r14 (commit `2a0b120`), each revision from its own sign-off run and own checks, except the drop
-with the bumps at a 20 um phase and the utilization of the 1.25 ns revision, which the `make signoff` of that
-commit did not check (r11). The four-state check ran on its own at the same commit. The RTL last changed at
-`8c15553`.
+Every figure is from r16 (commit `713075d`): each revision's from its own sign-off run and the own checks that
+`make signoff` runs after it. The RTL last changed at `8c15553`.
 
 | target | limit | 1.30 ns | 1.25 ns | 1.20 ns | run |
 |---|---|---|---|---|---|
-| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | 484 | 484 | r14 |
-| Bench runs, gate-level runs | all pass | 16 of 16 items, 24 of 24 on the netlist | 24 of 24 on the netlist | 24 of 24 on the netlist | r14 |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | same RTL | r14 |
-| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | same RTL | r14 |
-| Setup at SS | no miss at the period | +39.4 ps at 1.30 ns | +25.6 ps at 1.25 ns | +4.7 ps at 1.20 ns | r14 |
-| Hold at FF (TT, SS) | no miss, with 5 ps kept for chip timing | +5.2 ps (+14.4, +22.9) | +8.0 ps (+15.4, +27.9) | +8.0 ps (+15.4, +27.9) | r14 |
-| ECO size | at most 4% of the frozen cells touched | . | 94 (0.11%): 44 added, 48 flavour-swapped, 2 resized, no clock buffer | 197 (0.24%): 44 added, 140 flavour-swapped, 13 resized, no clock buffer | r14 |
-| SLVT share | at most 32% (28% at 1.30 ns) | 0.09% (76 cells) | 0.15% (122 cells) | 0.26% (213 cells) | r14 |
-| Static IR drop, committed bumps | at most 2% per rail (aim 1.8%) | 1.23% VDD, 1.55% VSS | 1.25% VDD, 1.58% VSS | 1.28% VDD, 1.61% VSS | r14 |
-| Static IR drop, bumps at a 20 um phase | at most 2% per rail | not run | 1.38% VDD, 1.53% VSS | 1.40% VDD, 1.56% VSS | r11 (1.25 ns), r14 (1.20 ns) |
-| Die area | at most 47,830 um2 (the 218.7 um box) | 47,830 um2 | same outline | same outline | r14 |
-| Utilization | 54% of the L core | 53.9% routed, 51.9% placed | 53.9% routed | 53.9% routed (3.5 um2 added) | r14, r11 (1.25 ns) |
-| Port skew, clock skew, clock slew | ASAP7 limits | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | 15 ps, 47 ps, 21 ps | r14 |
-| DRC | no class beyond a stock block's | 0 markers | 0 markers | 0 markers | r14 |
-| Routing, LVS, equivalence | clean | 0 violations, pass, pass | 0 violations, pass, pass | 0 violations, pass, pass | r14 |
-| Scan shift and chains, own checks | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) shift and meet the scan targets | 16 chains shift on the ECO netlist | 16 chains shift on the ECO netlist and meet the scan targets | r14 |
-| Four-state reset, own check | no unknown control output | pass | same RTL | same RTL | r14, on its own |
-| Hand-off views, own check | pins, ports and slack agree | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | r14 |
-| Power at TT, workload | (recorded) | 89.8 mW, 61.8 mW in the SRAMs | 91.8 mW, 62.7 mW in the SRAMs | 94.1 mW, 63.8 mW in the SRAMs | r14 |
-| Cells | 100,000 allowed in the netlist | 70,088 logic cells, 83,157 placed | 70,088 logic cells, 83,201 placed | 70,088 logic cells, 83,201 placed | r14 |
+| Workload throughput | at least 450 nodes per 1,000 cycles | 484 | 484 | 484 | r16 |
+| Bench runs, gate-level runs | all pass | 16 of 16 items, 24 of 24 on the netlist | 24 of 24 on the netlist | 24 of 24 on the netlist | r16 |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 in control | same RTL | same RTL | r16 |
+| Coverage | 90% of lines and branches | 99.7% lines, 99.5% branches | same RTL | same RTL | r16 |
+| Setup at SS | no miss at the period | +44.9 ps at 1.30 ns | +24.3 ps at 1.25 ns | +3.0 ps at 1.20 ns | r16 |
+| Hold at FF (TT, SS) | no miss, with 5 ps kept for chip timing | +6.3 ps (+14.7, +29.0) | +8.2 ps (+15.7, +29.1) | +8.2 ps (+15.7, +29.0) | r16 |
+| ECO size | at most 4% of the frozen cells touched | . | 114 (0.14%): 44 added, 68 flavour-swapped, 2 resized, no clock buffer | 202 (0.24%): 44 added, 143 flavour-swapped, 15 resized, no clock buffer | r16 |
+| SLVT share | at most 32% (28% at 1.30 ns) | 0.09% (76 cells) | 0.17% (142 cells) | 0.26% (218 cells) | r16 |
+| Static IR drop, committed bumps | at most 2% per rail (aim 1.8%) | 1.23% VDD, 1.55% VSS | 1.25% VDD, 1.58% VSS | 1.28% VDD, 1.61% VSS | r16 |
+| Static IR drop, bumps at a 20 um phase | at most 2% per rail | 1.36% VDD, 1.51% VSS | 1.38% VDD, 1.53% VSS | 1.40% VDD, 1.56% VSS | r16 |
+| Die area | at most 47,830 um2 (the 218.7 um box) | 47,830 um2 | same outline | same outline | r16 |
+| Utilization | 54% of the L core | 53.9% routed, 51.9% placed | 53.9% routed | 53.9% routed (3.6 um2 added) | r16 |
+| Port skew, clock skew, clock slew | ASAP7 limits | 14 ps, 49 ps, 21 ps | 14 ps, 49 ps, 21 ps | 14 ps, 49 ps, 21 ps | r16 |
+| DRC | no class beyond a stock block's | 0 markers | 0 markers | 0 markers | r16 |
+| Routing, LVS, equivalence | clean | 0 violations, pass, pass | 0 violations, pass, pass | 0 violations, pass, pass | r16 |
+| Scan shift and chains, own checks | every chain | 16 chains (929 to 930 flops, 78 on `reg_clk`) shift and meet the scan targets | 16 chains shift on the ECO netlist and meet the scan targets | 16 chains shift on the ECO netlist and meet the scan targets | r16 |
+| Four-state reset, own check | no unknown control output | pass | same RTL | same RTL | r16 |
+| Hand-off views, own check | pins, ports and slack agree | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | pass, every slack within 0.001 ps | r16 |
+| Power at TT, workload | (recorded) | 89.8 mW, 61.8 mW in the SRAMs | 91.8 mW, 62.7 mW in the SRAMs | 94.1 mW, 63.8 mW in the SRAMs | r16 |
+| Cells | 100,000 allowed in the netlist | 70,088 logic cells, 83,157 placed | 70,088 logic cells, 83,201 placed | 70,088 logic cells, 83,201 placed | r16 |
 
 ## Tools
 
