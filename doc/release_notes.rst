@@ -68,8 +68,13 @@ four-state reset check              pass (run on its own)   same RTL            
 Setup at 1.20 ns is the figure that moved most: its ECO repaired to a 5 ps margin at global route, and detailed
 routing took 2 ps of it.
 
-The release run ran on ``713075d``, and the tag ``v1.1.2`` is on the commit that holds this release's documents.
-Between the two only documents and run records changed.
+The release run ran on ``713075d``, and the tag ``v1.1.2`` is on the commit that holds this release's documents,
+``28af692``. Between the two only documents and run records changed.
+
+CI (``bash .ci/run`` with HOME set to a new, empty folder, in a fresh clone of ``28af692``) passed in 35 min 4 s.
+Its placed DEF equals that of the release build byte for byte. A first attempt under ``env -i`` with a bare PATH
+failed at once, since the sign-off command finds the SRAM's model in the kit through the machine's ``FLOW_HOME``:
+CI needs the machine's kit settings, and only HOME may be empty.
 
 Release 1.1.1
 =============

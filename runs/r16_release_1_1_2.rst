@@ -163,3 +163,18 @@ Hashes
 ``runs/r16_sha256.txt`` lists the SHA-256 of the databases, netlists and DEF files of both ECOs and of the hand-off
 views of the three revisions, as this run left them. Those of the 1.30 ns flow, the tools and the kit files are in
 ``runs/r15_sha256.txt``, and equal this run's (read before the run, above).
+
+CI
+==
+
+``bash .ci/run`` with HOME set to a new, empty folder, in a fresh clone of ``v1.1.2`` (``28af692``), passed in 2,104
+s (35 min 4 s). It ran the sign-off command's lock, design, bench, coverage and mutant checks (design, bench,
+coverage and mutants passed; lock not applicable outside the project's home), ``signoff validate`` on both ECO
+configurations, the bin order proof, the four-state reset check (FOURSTATE PASS), the flow through placement, the
+early sign-off run, the floorplan and bump checks and the 24 tests of the own checks. Its ``8_placed.def`` equals
+r15's byte for byte.
+
+A first attempt ran ``bash .ci/run`` under ``env -i`` with only HOME and a bare PATH set. It failed at once: the
+sign-off command reported that the SRAM macro has no behavioural model, since it finds that model in the kit
+through the machine's ``FLOW_HOME``, which ``env -i`` removed. CI therefore needs the machine's kit settings, and
+only HOME may be empty.
