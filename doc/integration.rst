@@ -100,9 +100,9 @@ Supply
 static drop limit of 2% is judged with bumps feeding that mesh: a VDD and a VSS lattice at a 40 um pitch, the
 first VDD bump at (25, 25) um and the VSS lattice offset by 20 um from it, with 16 um pads, at the centres listed
 in ``signoff/ogd_bumps.toml``. With those feed points the drop at 1.25 ns is 1.25% on VDD and 1.58% on VSS, and with
-the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.20 ns it is 1.28% and 1.61%, and 1.40% and 1.56% at the 20 um
-phase. At 1.30 ns it is 1.23% and 1.55%, and 1.36% and 1.51% at the 20 um phase. Fewer bumps, or bumps
-elsewhere, need a new drop analysis.
+the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.20 ns it is 1.28% and 1.61%, and 1.40% and 1.56%
+at the 20 um phase. At 1.30 ns it is 1.23% and 1.55%, and 1.36% and 1.51% at the 20 um phase. Fewer bumps, or
+bumps elsewhere, need a new drop analysis.
 
 Hand-off views
 ==============
@@ -153,7 +153,7 @@ Timing
   ``lane[0].u_lane.u_map.gather_word[7]``, in both modes.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - No grade faster than 1.20 ns was tried. ``make eco_room`` counts every cell on a failing path: 4.97% of the cells
-  at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where the repair touched 197, so the
+  at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where r13's repair touched 197, so the
   count alone does not rule a faster grade out.
 
 Power and layout
@@ -229,8 +229,8 @@ folder           contents
 ================ ================================================================================================
 
 ``make signoff`` takes about eight hours from an empty build folder on eight threads on the build machine of
-release 1.1.2 (2 h 30 min to the final 1.30 ns database in r15, 5 h 30 min for the rest in r16). ``SIGNOFF_FLAGS=--record``
-renews ``runs/signoff.csv``, and ``OGD_SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS`` and ``ECO833_SIGNOFF_FLAGS`` set each
+release 1.1.2 (2 h 30 min to the final 1.30 ns database in r15, 5 h 30 min for the rest in r16).
+``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``, and ``OGD_SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS`` and ``ECO833_SIGNOFF_FLAGS`` set each
 revision's flags (``--release`` for a release). ``SIGNOFF_OUT`` picks the folder of the sign-off reports.
 
 .. list-table::

@@ -59,8 +59,8 @@ hold at FF                          +6.3 ps (+5.2)          +8.2 ps (+8.0)      
 cells touched by the ECO            .                       114 (94)                202 (197)
 SLVT cells                          76 (76)                 142 (122)               218 (213)
 drop VDD, VSS, committed bumps      1.23%, 1.55% (equal)    1.25%, 1.58% (equal)    1.28%, 1.61% (equal)
-drop VDD, VSS, 20 um phase          1.36%, 1.51% (not run)  1.38%, 1.53% (equal)    1.40%, 1.56% (equal)
-routed utilization                  53.9% (equal)           53.9% (not run)         53.9% (equal)
+drop VDD, VSS, 20 um phase          1.36%, 1.51% (not run)  1.38%, 1.53% (eq., r11) 1.40%, 1.56% (equal)
+routed utilization                  53.9% (equal)           53.9% (equal, r11)      53.9% (equal)
 power at TT                         89.8 mW (equal)         91.8 mW (equal)         94.1 mW (equal)
 four-state reset check              pass (run on its own)   same RTL                same RTL
 =================================== ======================= ======================= =======================

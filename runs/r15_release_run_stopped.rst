@@ -73,7 +73,8 @@ Every figure up to global routing that r11's record gives (hold buffers, cells, 
 picture equals the committed one.
 The pixels that differ in the routed picture lie all over the standard-cell rows and none over the SRAMs. The
 picture drawn from r15's final DEF with ``flow/image.py`` (as ``make routed_image`` draws it) is
-``runs/r15_routed.png`` (since r16, release 1.1.2's ``runs/ogd_routed.png``, drawn again by ``make routed_image`` and equal byte for byte); ``runs/ogd_routed.png`` stayed the released layout's until then. So the
+``runs/r15_routed.png`` (since r16, release 1.1.2's ``runs/ogd_routed.png``, drawn again by ``make
+routed_image`` and equal byte for byte); ``runs/ogd_routed.png`` stayed the released layout's until then. So the
 routes differ, and every slack read after routing follows them.
 
 Does a stage repeat itself here?

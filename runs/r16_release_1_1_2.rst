@@ -143,9 +143,9 @@ worst setup path runs from ``lane[1].u_lane.u_ctrl.decode_pending`` into
 ``lane[1].u_lane.u_decoder.candidate_ranges[48]`` (``[41]`` in r14). Hold at FF is 1.1 ps better, from
 ``lane[1].u_lane.u_decoder.context_state[1521]`` into the scan input of ``lane[0].u_lane.u_map.gather_word[7]``.
 Both ECOs start from that database, with less setup to repair at 1.25 ns (-5.1 ps against -10.6 ps on the flow's
-extraction) and -55.1 ps against -60.6 ps at 1.20 ns, and their repairs touched other cells: 114 at 1.25 ns (94 in r14) and
-202 at 1.20 ns (197). The drop with the committed bumps, the wire length and the cell area are nearly equal,
-since the cells and their places up to global routing are r14's.
+extraction) and -55.1 ps against -60.6 ps at 1.20 ns, and their repairs touched other cells: 114 at 1.25 ns (94
+in r14) and 202 at 1.20 ns (197). The drop with the committed bumps is equal, and the wire length and the cell
+area are nearly equal, since the cells and their places up to global routing are r14's.
 
 Views and picture against r15
 =============================
