@@ -11,11 +11,11 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 
 ## Status
 
-**Release 1.1.2** (tag `v1.1.2` on `28af692`, where CI passed). All three revisions are signed off, and one
-`make signoff` now remakes every figure of the table below. In run r16 it ran at commit `713075d` with the
-release flags and gave SIGNOFF PASS under `--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 114 cells) and
-`signoff/ogd_eco_833.toml` (1.20 ns, ECO of 202 cells), with record 17 of 17 in each, and every own check passed.
-`signoff/pending` is empty.
+**Release 1.1.2** (tag `v1.1.2` on `28af692`, where CI passed). All three revisions are signed off, and one `make
+signoff` now remakes every figure of the table below. In run r16 it ran at commit `713075d` with the release flags
+and gave SIGNOFF PASS under `--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of
+114 cells) and `signoff/ogd_eco_833.toml` (1.20 ns, ECO of 202 cells), with record 17 of 17 in each, and every own
+check passed. `signoff/pending` is empty.
 
 r16 finished the build that r15 began from an empty folder on the current build machine. That machine is the
 build machine of this release: the 1.30 ns routed layout that it builds differs from release 1.1.1's from
