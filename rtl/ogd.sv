@@ -84,6 +84,24 @@ module ogd #(
   logic         beat_last;
   logic         beat_ready;
   logic         bitstream_ready;
+  logic         enable;
+  logic         beat_taken;
+  logic         at_header;
+  logic         header_next;
+
+  // A beat takes a slice header's place after a core reset and after each tlast. While CTRL.enable
+  // is 0, ready stays low for such a beat, so the next slice waits at the source. A header taken
+  // before enable fell waits in this register, as the dispatcher takes headers only while enabled.
+  assign beat_taken = s_axis_tvalid && bitstream_ready;
+  assign header_next = beat_taken ? s_axis_tlast : at_header;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      at_header <= 1'b1;
+    end else begin
+      at_header <= header_next;
+    end
+  end
 
   ogd_axis_skid #(
     .WIDTH(129)
@@ -93,6 +111,7 @@ module ogd #(
     .in_valid (s_axis_tvalid),
     .in_data  ({s_axis_tlast, s_axis_tdata}),
     .in_ready (bitstream_ready),
+    .in_hold  (header_next && !enable),
     .out_valid(beat_valid),
     .out_data ({beat_last, beat_data}),
     .out_ready(beat_ready)
@@ -102,7 +121,6 @@ module ogd #(
   assign s_axis_tready = bitstream_ready && core_reset_n_async;
 
   // Dispatcher
-  logic                    enable;
   logic [4:0]              cfg_depth;
   logic [4:0]              cfg_split;
   logic                    abort;
@@ -225,6 +243,7 @@ module ogd #(
     .in_valid (point_valid),
     .in_data  ({point_last, point_user, point_keep, point_data}),
     .in_ready (point_ready),
+    .in_hold  (1'b0),
     .out_valid(m_axis_tvalid),
     .out_data ({m_axis_tlast, m_axis_tuser, m_axis_tkeep, m_axis_tdata}),
     .out_ready(m_axis_tready)

@@ -1,4 +1,5 @@
-// Registered ready/valid slice with a spare entry, so that ready comes from a flop
+// Registered ready/valid slice with a spare entry, so that ready comes from a flop. in_hold high
+// keeps ready low in the next cycle.
 
 module ogd_axis_skid #(
   parameter int WIDTH = 8
@@ -8,6 +9,7 @@ module ogd_axis_skid #(
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
+  input  logic             in_hold,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready
@@ -34,7 +36,7 @@ module ogd_axis_skid #(
         out_valid <= spare_valid || accept;
       end
       spare_valid <= spare_next;
-      in_ready <= !spare_next;
+      in_ready <= !spare_next && !in_hold;
     end
   end
 

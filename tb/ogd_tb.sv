@@ -907,6 +907,7 @@ module ogd_tb;
     logic [7:0] unmapped [6];
     int slices_before;
     longint nodes_before;
+    longint beats_before;
     reset_both();
 
     // Reset values
@@ -970,8 +971,11 @@ module ogd_tb;
     slices_before = slices_closed;
     nodes_before = case_nodes();
     reg_write(ADDR_CTRL, 32'h0);
+    beats_before = beats_accepted;
     send_slice(0);
     steps(3000);
+    if (beats_accepted != beats_before)
+      fail($sformatf("%0d beats of a slice taken while CTRL.enable was 0", beats_accepted - beats_before));
     if (slices_closed != slices_before || packet_open)
       fail("slice decoded while CTRL.enable was 0");
     reg_read(ADDR_STATUS, data);
@@ -989,8 +993,11 @@ module ogd_tb;
       step();
     reg_write(ADDR_CTRL, 32'h0);
     wait_slices(slices_before + 1);
+    beats_before = beats_accepted;
     send_slice(0);
     steps(2000);
+    if (beats_accepted != beats_before)
+      fail($sformatf("%0d beats of the second slice taken while CTRL.enable was 0", beats_accepted - beats_before));
     if (slices_closed != slices_before + 1 || packet_open)
       fail("second slice decoded while CTRL.enable was 0");
     expected_slices.push_back(0);
