@@ -166,9 +166,10 @@ timing ECO. SLVT cells are held to 28% at 1.30 ns, leaving the ECO 4 points unde
 Throughput
 ==========
 
-Each lane decodes one bin a cycle, so a node takes 8 cycles and four lanes give 0.5 node a cycle. Depth swaps,
-subtree starts, the slice header and dealing beats and the slice drain cost a few percent, and the sustained
-workload must still reach 450 nodes per 1,000 cycles.
+Each lane decodes one bin a cycle, so a node takes 8 cycles and four lanes give 0.5 node a cycle. A depth swap
+costs a lane about 9 cycles beyond its 8 a node, and a subtree start about 8 after the last bin of the lane's
+previous subtree, so a subtree of 1,600 nodes over 10 depths decodes 0.99 bins a cycle (run r17). With the slice
+header and dealing beats and the slice drain, the sustained workload must still reach 450 nodes per 1,000 cycles.
 
 At the last depth a lane gives k/8 points a cycle for k children per node, so four lanes give k/2 against the
 port's two points a beat. The surface-like workload has about 3 children per last-level node and fills 75% of the

@@ -38,7 +38,8 @@ Clocks and resets
 =================
 
 ``clk`` is the core clock: 770 MHz (1.30 ns) in the first revision, 800 MHz (1.25 ns) and 833 MHz (1.20 ns) in
-the ECO revisions. ``reg_clk`` runs at 100 MHz and is asynchronous to ``clk``. In scan shift both run at 100 MHz.
+the ECO revisions. ``clk`` must run at 100 MHz or faster. ``reg_clk`` runs at 100 MHz and is asynchronous to
+``clk``. In scan shift both run at 100 MHz.
 
 Hold at the fast corner is +6.3 ps in the 1.30 ns revision and +8.2 ps in the 1.25 ns and 1.20 ns ones, which
 leaves room for the few ps by which flat timing of the chip reads hold inside a block worse than the block alone.
@@ -54,7 +55,8 @@ Streams
 
 Both streams are AXI4-Stream with 128-bit data. The bitstream source must present a slice as the specification
 defines it, with ``tlast`` on its last beat. After a core reset the source may restart with any slice header.
-Beats of a slice cut by the reset are discarded up to its ``tlast``.
+Beats of a slice cut by the reset are discarded up to its ``tlast``. A beat of the cut slice with the marker in
+[31:0] is taken as a slice header.
 
 The attribute decoder must accept beats of several subtrees interleaved. It tells the subtrees of a slice apart
 by ``m_axis_tuser[7:0]`` and finds the start of each slice by ``m_axis_tuser[8]``. A null beat (``tkeep`` zero)
@@ -155,6 +157,16 @@ Timing
 - No grade faster than 1.20 ns was tried. ``make eco_room`` counts every cell on a failing path: 4.97% of the cells
   at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where r13's repair touched 197, so the
   count alone does not rule a faster grade out.
+
+Function
+--------
+
+- A slice header that the input register took before a write of 0 to ``CTRL.enable`` took effect waits there
+  until ``CTRL.enable`` is set again, with the dealing beat behind it when that was taken too, and ``STATUS`` bit 0
+  does not show it. A core reset in that state drops these beats, and the block discards the rest of that slice
+  up to its ``tlast`` as a slice cut by the reset. A host that stops the block at a slice boundary before a core
+  reset must stop the source at that boundary too. The dispatcher takes a header only while ``CTRL.enable`` is 1,
+  so that no slice starts once the port has stopped taking beats.
 
 Power and layout
 ----------------

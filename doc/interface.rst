@@ -62,17 +62,26 @@ Reads of unmapped addresses return zero, and writes to them or to read-only regi
 address   name            access reset          contents
 ========= =============== ====== ============== ===============================================
 ``0x00``  ``ID``          RO     see contents   ``{16'h4F47, 8'h01, 8'(LANES)}``
-``0x04``  ``CTRL``        RW     ``1``          bit 0 ``enable``: a new slice header is accepted
-                                                only while it is 1. Bits [31:1] read as zero.
-``0x08``  ``STATUS``      RO     ``0``          bit 0 slice in progress, bit 1 ``ERROR`` not
-                                                zero, bit 2 discarding through ``tlast``, bits
-                                                [7:4] lane busy, one bit a lane
+``0x04``  ``CTRL``        RW     ``1``          bit 0 ``enable``: while it is 0, no beat is
+                                                taken in the place of a slice header. Bits
+                                                [31:1] read as zero.
+``0x08``  ``STATUS``      RO     ``0``          bit 0 slice in progress, from the dispatcher
+                                                taking its first beat until its closing beat
+                                                enters the point stream's output register;
+                                                bit 1 ``ERROR`` not zero; bit 2 discarding,
+                                                while the dispatcher discards beats after a
+                                                stream error, up to the ``tlast`` that ends
+                                                them; bits [7:4] lane busy, one bit a lane
 ``0x0C``  ``ERROR``       W1C    ``0``          bits [6:0] stream error causes, bits [11:8] the
-                                                lanes that reported an error
+                                                lanes that found a segment, level or bits error
 ``0x10``  ``SLICES``      RO     ``0``          slices closed on the point stream, failed ones too
 ``0x14``  ``NODES``       RO     ``0``          nodes decoded (all depths, wrapping)
 ``0x18``  ``POINTS``      RO     ``0``          points sent on the point stream (wrapping)
-``0x1C``  ``DISCARDS``    RO     ``0``          input beats discarded (wrapping)
+``0x1C``  ``DISCARDS``    RO     ``0``          input beats that the dispatcher drops: the
+                                                beat that shows a marker, header, dealing or
+                                                length error and each beat discarded after it,
+                                                and after a lane error the beats of the slice
+                                                not yet dealt (wrapping)
 ``0x20``  ``SCRATCH``     RW     ``0``          no effect on the decoder
 ========= =============== ====== ============== ===============================================
 
@@ -82,8 +91,11 @@ Where requests meet
 - A write of 1 to an ``ERROR`` bit in the cycle that the decoder sets that bit leaves it set.
 - A read of a counter returns its value in the cycle that the core samples it. An increment in
   that cycle shows in the next read.
-- Clearing ``CTRL.enable`` lets the slice in progress finish, and the next slice header waits
-  until it is set again.
+- Clearing ``CTRL.enable`` lets the slice in progress finish. From the cycle that the write takes
+  effect, ``s_axis_tready`` stays low for a beat in a slice header's place, so the next slice
+  waits at the source until ``CTRL.enable`` is set again. A header that the input register took
+  before then waits there, and ``STATUS`` bit 0 does not show it, until ``CTRL.enable`` is set
+  again and the dispatcher takes it.
 
 Resets at the ports
 -------------------

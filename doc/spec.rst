@@ -132,12 +132,17 @@ bit name             case
                      included
 === ================ ======================================================================
 
+A segment header's root and index are checked when it reaches its lane. A payload that runs past
+the end of the lane substream is found when the lane's last beat arrives, so that subtree may be
+decoded and its points sent first.
+
 A slice can hold more than one fault. The block reports the causes that it finds before its lanes
 have aborted, so a test slice holds one fault only.
 
 On any stream error every lane aborts: it drops its subtree, its buffered beats and its points
-not yet sent. The dispatcher discards input beats through the next ``tlast`` (it has already done
-so where the error was the ``tlast`` beat itself). The point stream closes the slice with one
+not yet sent. The dispatcher discards input beats up to the failed slice's ``tlast``, and through
+the next ``tlast`` where that beat lacks it. Where it has already taken that ``tlast``, nothing more
+is discarded. The point stream closes the slice with one
 null beat (``tkeep`` zero, ``tlast`` one). The next slice header is accepted only once every lane
 has finished its abort. Points of the failed slice that were sent before the error stand, and
 the attribute decoder knows the slice failed from the null closing beat and from ``ERROR``.
@@ -270,17 +275,18 @@ ports, their timing budgets as fractions of the period, and every behaviour on t
 in all three; a cycle count here is in cycles of the grade's ``clk``.
 
 A core reset alone clears the decoder, the register file and every counter. From the moment
-``rst_n`` falls ``s_axis_tready`` is low, and ``m_axis_tvalid`` falls within three cycles. An open
+``rst_n`` falls ``s_axis_tready`` is low, and ``m_axis_tvalid`` falls within three cycles, and the beats
+that pass until then are points of the cut packet. An open
 point packet is cut short and never gets its ``tlast``. The first beat of the next slice carries
 ``m_axis_tuser[8]`` as always. A register access that was completed before the reset finishes
 with the data it read, and one that arrives during the reset waits and is carried out after it.
 
-A register port reset alone clears the port side of the bridge and leaves the core decoding.
+A register port reset alone clears both sides of the register bridge and leaves the core decoding.
 ``reg_ack`` is low from the moment ``reg_rst_n`` falls, and an access in flight is dropped. A write
 whose request had already crossed into the core may still take effect.
 
-Both ports accept their first transfer in the first cycle that their reset synchronizer releases,
-and not before.
+``s_axis_tready`` first rises at the fifth rising edge of ``clk`` after ``rst_n`` rises, and ``reg_req``
+is first sampled at the fifth rising edge of ``reg_clk`` after ``reg_rst_n`` rises.
 
 Verification
 ============
