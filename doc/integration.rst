@@ -17,9 +17,9 @@ for 1.25 ns, ``eco/repair_833.tcl`` for 1.20 ns), so their pins, outline, grid a
 =========== ================================ ============ ================================ ==============
 revision    database                         ``clk``      speed bin                        power at TT
 =========== ================================ ============ ================================ ==============
-1.30 ns     ``build/ogd/final.odb``          770 MHz      every part                       89.8 mW
-1.25 ns     ``build/ogd/eco/final.odb``      800 MHz      parts that meet 800 MHz          91.8 mW
-1.20 ns     ``build/ogd/eco_833/final.odb``  833 MHz      parts that meet 833 MHz          94.1 mW
+1.30 ns     ``build/ogd/final.odb``          770 MHz      every part                       89.6 mW
+1.25 ns     ``build/ogd/eco/final.odb``      800 MHz      parts that meet 800 MHz          91.6 mW
+1.20 ns     ``build/ogd/eco_833/final.odb``  833 MHz      parts that meet 833 MHz          93.9 mW
 =========== ================================ ============ ================================ ==============
 
 Power is that of the testbench's workload run on the netlist at the typical corner, with the clock at the
@@ -28,7 +28,7 @@ notes give their figures.
 
 For chip integration the three revisions share the LEF abstract (the three files are equal byte for byte), the pins
 and their places, the GDS outline, the supply mesh and the bump feed points: a chip floorplan made with one takes
-any other. They differ in their cells (the 1.25 ns ECO touched 114 cells, the 1.20 ns ECO 202), so each revision
+any other. They differ in their cells (the 1.25 ns ECO touched 190 cells, the 1.20 ns ECO 238), so each revision
 has its own Liberty models at SS and FF, standalone SDC, netlist, SPEF and GDS, which must be taken together from one
 views folder. Take the slowest revision whose period is no longer than the chip's ``clk`` period: the 1.30 ns
 revision for a clock up to 770 MHz, the 1.25 ns one up to 800 MHz and the 1.20 ns one up to 833 MHz. Each is signed
@@ -41,9 +41,9 @@ Clocks and resets
 the ECO revisions. ``clk`` must run at 100 MHz or faster. ``reg_clk`` runs at 100 MHz and is asynchronous to
 ``clk``. In scan shift both run at 100 MHz.
 
-Hold at the fast corner is +6.3 ps in the 1.30 ns revision and +8.2 ps in the 1.25 ns and 1.20 ns ones, which
+Hold at the fast corner is +5.7 ps in the 1.30 ns revision and +7.5 ps in the 1.25 ns and 1.20 ns ones, which
 leaves room for the few ps by which flat timing of the chip reads hold inside a block worse than the block alone.
-Setup at the slow corner is +44.9 ps, +24.3 ps and +3.0 ps at each revision's own period, so the 1.20 ns revision
+Setup at the slow corner is +43.9 ps, +28.4 ps and +1.0 ps at each revision's own period, so the 1.20 ns revision
 leaves the least room for a chip whose own timing reads the block's paths slower than the block alone.
 
 ``rst_n`` and ``reg_rst_n`` may be asserted at any time, asynchronously, and must be held low for at least three
@@ -103,7 +103,7 @@ static drop limit of 2% is judged with bumps feeding that mesh: a VDD and a VSS 
 first VDD bump at (25, 25) um and the VSS lattice offset by 20 um from it, with 16 um pads, at the centres listed
 in ``signoff/ogd_bumps.toml``. With those feed points the drop at 1.25 ns is 1.25% on VDD and 1.58% on VSS, and with
 the lattice moved to a 20 um phase it is 1.38% and 1.53%. At 1.20 ns it is 1.28% and 1.61%, and 1.40% and 1.56%
-at the 20 um phase. At 1.30 ns it is 1.23% and 1.55%, and 1.36% and 1.51% at the 20 um phase. Fewer bumps, or
+at the 20 um phase. At 1.30 ns it is 1.24% and 1.55%, and 1.36% and 1.51% at the 20 um phase. Fewer bumps, or
 bumps elsewhere, need a new drop analysis.
 
 Hand-off views
@@ -147,12 +147,11 @@ Known limitations
 Timing
 ------
 
-- Setup at 1.20 ns is +3.0 ps at SS. The 1.20 ns ECO repaired to its 5 ps margin at global route, and detailed
-  routing took 2 ps of it; the flow's own extraction of the routed layout read +3.0 ps too. The worst path is the
-  bin decode loop of lane 0, from ``u_ctrl.decode_pending`` into ``u_decoder.candidate_ranges[57]``.
-- Hold at FF is +6.3 ps at 1.30 ns, 1.3 ps over the 5 ps kept for the chip's flat timing. The worst hold path
-  runs from ``lane[1].u_lane.u_decoder.context_state[1521]`` into the scan input of
-  ``lane[0].u_lane.u_map.gather_word[7]``, in both modes.
+- Setup at 1.20 ns is +1.0 ps at SS. The 1.20 ns ECO repaired to its 5 ps margin (+5.9 ps at global route), and
+  detailed routing took 4.9 ps of it; the flow's own extraction of the routed layout read +1.0 ps. The worst path
+  is the bin decode loop of lane 0, from ``u_ctrl.offer_bin[1]`` into ``u_decoder.candidate_ranges[49]``.
+- Hold at FF is +5.7 ps at 1.30 ns, 0.7 ps over the 5 ps kept for the chip's flat timing. The worst hold path
+  runs from ``lane[3].u_lane.point_data[41]`` into ``lane[3].u_lane.queue[239]``, in both modes.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - No grade faster than 1.20 ns was tried. ``make eco_room`` counts every cell on a failing path: 4.97% of the cells
   at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where r13's repair touched 197, so the
@@ -174,27 +173,26 @@ Power and layout
 - The drop analysis rests on the bump lattice in ``signoff/ogd_bumps.toml`` (1.61% on VSS at 1.20 ns, and 1.56%
   with the lattice at a 20 um phase) and on the SRAM power that its Liberty states. Other feed points need a new
   analysis.
-- The routed utilization is 53.9% against 54%, so more hold or repair buffers have about 40 um2 of room (38 um2
-  in the 1.20 ns revision).
+- The routed utilization is 54.0% of the L core against 54%: 20,429 um2 at 1.30 ns and 20,434 um2 in both ECO
+  revisions, against 20,447 um2, so more hold or repair buffers have 18 um2 of room at 1.30 ns and 13 um2 in the
+  ECO revisions.
 - The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer. Only its
   obstructions follow the L.
-- The logic regions of the floorplan are not fenced, and global placement leaves about 2,800 um2 at the southwest
+- The logic regions of the floorplan are not fenced, and global placement leaves about 2,600 um2 at the southwest
   of the corner square without cells, as the floorplan page describes. It costs no routing, timing or drop in
   this layout.
-- The databases of a release rebuild byte for byte only on a build machine like the one that made them. Release
-  1.1.2 was built on a machine whose detailed routes differ from those of release 1.1.1's machine, with every
-  committed input equal (runs/r15): its 1.30 ns setup slack is +44.9 ps against +39.4 ps, and its 1.25 ns ECO
-  touched 114 cells against 94. Which part of the machines differs is not known, since release 1.1.1 recorded no
-  hashes and its build is gone. ``runs/r15_sha256.txt`` and ``runs/r16_sha256.txt`` list the hashes of this
-  release's databases, views, tools and kit files, against which a rebuild can be compared.
+- The databases of a release rebuild byte for byte only on a build machine like the one that made them: with
+  every committed input equal, release 1.1.2's machine routed the 1.30 ns layout differently from release
+  1.1.1's (runs/r15). Which part of the machines differs is not known. ``runs/r17_sha256.txt`` lists the hashes
+  of this release's databases, views, tools and kit files, against which a rebuild can be compared.
 - ``runs/signoff.csv``, the figures that the sign-off command's record check compares with, holds release 1.1.1's
-  figures. Every figure of release 1.1.2 lies within the check's tolerance of them (record 17 of 17 in each
+  figures. Every figure of release 1.2 lies within the check's tolerance of them (record 17 of 17 in each
   revision), but the file was not renewed with ``--record``, which takes one more sign-off run of each revision.
 
 Netlist and verification
 ------------------------
 
-- The netlist has 70,088 logic cells against the plan's 50,000, with four lanes kept for the throughput goal. The
+- The netlist has 70,471 logic cells against the plan's 50,000, with four lanes kept for the throughput goal. The
   trial netlist's rule of the cell count nearest 50,000 would pick three lanes (63,621 cells against 82,264 for
   four), but three lanes decode at most 375 nodes per 1,000 cycles, below the throughput goal of 450 (runs/r01).
 - Two control mutants survive, and no stream can catch them (the verification section of the specification,
@@ -203,7 +201,7 @@ Netlist and verification
   command's own proof of the mutant stays undecided. Mutant 98 changes only the order in which waiting lanes are
   served after a reset, an order that the specification leaves free.
 - The netlist keeps 10 contexts a lane (280 flops in all, with their load enables) that are never selected, those
-  of bin 0 with ``prior`` set. The RTL is frozen, so they stay.
+  of bin 0 with ``prior`` set. Release 1.2 changed the RTL only at the input port, so they stay.
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
   Gate-level runs do not carry it.
 - The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
@@ -220,7 +218,7 @@ Netlist and verification
 Building
 ========
 
-RTL freeze is at commit ``8c15553``, the last commit that changed the RTL. The outline fixed then (a 218.7 um box
+RTL freeze is at commit ``de6beb5``, the last commit that changed the RTL. The outline (a 218.7 um box
 with a 95 um notch, derived in the floorplan page) is a locked goal.
 
 ================ ================================================================================================
@@ -240,8 +238,9 @@ folder           contents
 ``runs/``        the table of runs and a record of each run that decided something
 ================ ================================================================================================
 
-``make signoff`` takes about eight hours from an empty build folder on eight threads on the build machine of
-release 1.1.2 (2 h 30 min to the final 1.30 ns database in r15, 5 h 30 min for the rest in r16).
+From an empty build folder on eight threads, the steps of ``make signoff`` took 4 h 39 min on the build machine of
+release 1.2, 1 h 17 min of it to the final 1.30 ns database (run r17, where some steps ran side by side). The build
+machine of release 1.1.2 took about eight hours.
 ``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``, and ``OGD_SIGNOFF_FLAGS``, ``ECO_SIGNOFF_FLAGS`` and ``ECO833_SIGNOFF_FLAGS`` set each
 revision's flags (``--release`` for a release). ``SIGNOFF_OUT`` picks the folder of the sign-off reports.
 

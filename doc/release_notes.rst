@@ -2,6 +2,75 @@
 Diopside-OGD release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 mends the input port. Before it, the input register took the next slice's header and its dealing beat
+whatever ``CTRL.enable`` said, since the enable acted only in the dispatcher behind it. A host that cleared the
+enable and saw ``STATUS`` idle could then lose those two beats to a core reset, and the rest of the slice with
+them. Now ``s_axis_tready`` stays low for a beat in a slice header's place while ``CTRL.enable`` is 0. The RTL
+changed, so all three revisions were built again from an empty build folder and signed off under the same limits.
+
+What changed
+------------
+
+- RTL (``de6beb5``): a flop at the port tracks whether the next beat takes a slice header's place (from a core
+  reset and after each ``tlast``), and the input register's ready stays low for such a beat while the enable is
+  0. ``s_axis_tready`` still comes from a flop. The dispatcher still takes a header only while the enable is 1.
+- The testbench counts the beats taken at ``s_axis`` during the ``registers`` run's two ``CTRL.enable`` steps. The
+  RTL of release 1.1.2 fails that run with two beats taken at each step; release 1.2 passes all 12 bench runs,
+  with the workload at 484 nodes per 1,000 cycles as before.
+- Interface page: the ``CTRL`` row and "Where requests meet" say what the enable holds back, and the ``STATUS``,
+  ``ERROR`` and ``DISCARDS`` rows say exactly what they show and count.
+- Specification, Resets and clocks: a register port reset clears both sides of the register bridge; the first
+  ``s_axis_tready`` and the first sampled ``reg_req`` come at the fifth rising edge of their clock after the
+  reset rises; the beats that pass while a core reset takes effect are points of the cut packet. Stream errors:
+  when an overlong segment payload is found, and what the dispatcher discards after an error found once it has
+  taken the slice's ``tlast``.
+- Integration notes: ``clk`` must run at 100 MHz or faster, since with a much slower ``clk`` the two sides of the
+  register bridge can leave a short ``reg_rst_n`` pulse at different times; a beat of a slice cut by a core reset
+  with the marker in [31:0] is taken as a slice header; the header that can wait unseen in the input register is
+  listed.
+- Floorplan page, Throughput: a depth swap costs a lane about 9 cycles and a subtree start about 8 (run r17).
+
+Release run
+-----------
+
+In a fresh clone of ``de6beb5`` with a new, empty build folder, each target that ``make signoff`` runs was run on
+its own with ``NUM_THREADS=8``, ``SIGNOFF_OUT=build/signoff/release_1_2`` and ``--release`` for each sign-off run,
+the light ones beside the routes where memory allowed (run r17). The flow took 1 h 17 min to the final 1.30 ns
+database, and the whole build 3 h 33 min of wall time (4 h 39 min of steps, since some ran side by side)::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record passed 17 of 17 in each, against ``runs/signoff.csv`` (release 1.1.1's figures), and every own check
+passed on all three revisions. The figures, against release 1.1.2's:
+
+=================================== ======================= ======================= =======================
+figure (release 1.1.2 in brackets)  1.30 ns                 1.25 ns                 1.20 ns
+=================================== ======================= ======================= =======================
+setup at SS                         +43.9 ps (+44.9)        +28.4 ps (+24.3)        +1.0 ps (+3.0)
+hold at FF                          +5.7 ps (+6.3)          +7.5 ps (+8.2)          +7.5 ps (+8.2)
+cells touched by the ECO            .                       190 (114)               238 (202)
+SLVT cells                          42 (76)                 128 (142)               171 (218)
+drop VDD, VSS, committed bumps      1.24%, 1.55% (1.23,     1.25%, 1.58% (equal)    1.28%, 1.61% (equal)
+                                    1.55)
+drop VDD, VSS, 20 um phase          1.36%, 1.51% (equal)    1.38%, 1.53% (equal)    1.40%, 1.56% (equal)
+routed utilization                  54.0% (53.9%)           54.0% (53.9%)           54.0% (53.9%)
+power at TT                         89.6 mW (89.8)          91.6 mW (91.8)          93.9 mW (94.1)
+logic cells, placed cells           70,471, 83,357          70,471, 83,427          70,471, 83,427
+                                    (70,088, 83,157)        (70,088, 83,201)        (70,088, 83,201)
+four-state reset check              pass                    same RTL                same RTL
+=================================== ======================= ======================= =======================
+
+The synthesized netlist has 383 more logic cells than release 1.1.2's. The mend itself is one flop and a few gates
+in the RTL, so most of the difference comes from synthesis mapping the changed design differently. Routed
+utilization is now 54.0% in all three revisions, with 18 um2 of room at 1.30 ns and 13 um2 in the ECO revisions.
+The ECOs touched more cells than in release 1.1.2: each added 70 cells (44 before), and placing them moved 32 and
+34 cells.
+
 Release 1.1.2
 =============
 

@@ -29,6 +29,9 @@ r15   0bcdf1a  1.30 ns final, stop  +0.045    0      +0.006  0         0      11
 r16   713075d  GDS, SIGNOFF PASS    +0.045    0      +0.006  0         0      11,868       release 1.1.2
 r16   713075d  ECO, SIGNOFF PASS    +0.024    0      +0.008  0         0      11,871       release 1.1.2
 r16   713075d  ECO, SIGNOFF PASS    +0.003    0      +0.008  0         0      11,871       release 1.1.2
+r17   de6beb5  GDS, SIGNOFF PASS    +0.044    0      +0.006  0         0      11,892       release 1.2
+r17   de6beb5  ECO, SIGNOFF PASS    +0.028    0      +0.007  0         0      11,897       release 1.2
+r17   de6beb5  ECO, SIGNOFF PASS    +0.001    0      +0.008  0         0      11,897       release 1.2
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
@@ -44,3 +47,6 @@ The r15 row's figures are those of the sign-off run of its rebuilt 1.30 ns layou
 ``5ff2fde``, whose stage inputs equal those of ``0bcdf1a``. The three r16 rows are the 1.30, 1.25 and 1.20 ns
 revisions of release 1.1.2: the 1.30 ns flow and the 1.25 ns repair are r15's databases, and every later stage
 was built in r16.
+
+The three r17 rows are the 1.30, 1.25 and 1.20 ns revisions of release 1.2, built from an empty build folder at
+the RTL commit ``de6beb5``.
