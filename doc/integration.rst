@@ -185,9 +185,6 @@ Power and layout
   every committed input equal, release 1.1.2's machine routed the 1.30 ns layout differently from release
   1.1.1's (runs/r15). Which part of the machines differs is not known. ``runs/r17_sha256.txt`` lists the hashes
   of this release's databases, views, tools and kit files, against which a rebuild can be compared.
-- ``runs/signoff.csv``, the figures that the sign-off command's record check compares with, holds release 1.1.1's
-  figures. Every figure of release 1.2 lies within the check's tolerance of them (record 17 of 17 in each
-  revision), but the file was not renewed with ``--record``, which takes one more sign-off run of each revision.
 
 Netlist and verification
 ------------------------

@@ -65,6 +65,12 @@ logic cells, placed cells           70,471, 83,357          70,471, 83,427      
 four-state reset check              pass                    same RTL                same RTL
 =================================== ======================= ======================= =======================
 
+After the release runs, ``runs/signoff.csv`` was renewed from the same databases by one run of each revision
+with ``--record`` and ``--only bench,size,placement,routing,power,slack,constrained,exceptions``. Its figures equal
+those of the release runs. CI (``bash .ci/run`` with HOME set to a new, empty folder, in a fresh clone of the
+release documents' first commit, ``c67b8f3``) passed in 17 min 55 s, with a placed DEF equal to the release
+build's.
+
 The synthesized netlist has 383 more logic cells than release 1.1.2's. The mend itself is one flop and a few gates
 in the RTL, so most of the difference comes from synthesis mapping the changed design differently. Routed
 utilization is now 54.0% in all three revisions, with 18 um2 of room at 1.30 ns and 13 um2 in the ECO revisions.

@@ -79,7 +79,7 @@ Verdicts
     SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Record passed 17 of 17 in each: every recorded figure lies within its tolerance of ``runs/signoff.csv``, which
-still holds release 1.1.1's figures. The lock check passed 3 of 3 items in each run.
+then held release 1.1.1's figures. The lock check passed 3 of 3 items in each run.
 
 Own checks
 ==========
@@ -204,6 +204,23 @@ A subtree of 1,600 nodes over 10 depths takes 12,800 bins, 9 swaps of about 9 cy
 decodes 12,800 bins in about 12,889 cycles: 0.99 bins a cycle. That figure is computed from the measured costs;
 no such subtree was run. The start count leaves out each lane's first subtree of the run, which has no bin before
 it. Each run has four swaps of 21 cycles, one a lane; where in the run they fall was not looked into.
+
+Record renewed
+==============
+
+After the release runs, one run of each revision with ``--record --only
+bench,size,placement,routing,power,slack,constrained,exceptions`` (output in ``build/signoff/record_1_2/``, 14 to
+15 minutes each, one after the other) wrote r17's figures into ``runs/signoff.csv``. Every figure equals that of
+the revision's release run, for example setup 0.043883, 0.028403 and 0.001002 ns and 82,529 cells after
+synthesis. Each run's verdict is SIGNOFF PARTIAL by design, with the record check not applicable.
+
+CI
+==
+
+``bash .ci/run`` with HOME set to a new, empty folder, in a fresh clone of ``c67b8f3``, passed in 1,075 s: lock,
+design, bench, coverage and mutants (2 of 2) passed, both ECO configurations were read, the bin order proof and the
+four-state check passed, and the flow through placement, the early sign-off run, the floorplan and bump checks
+and the 24 unit tests passed. Its ``8_placed.def`` equals the release build's byte for byte.
 
 Hashes
 ======

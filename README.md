@@ -18,7 +18,8 @@ said. All three revisions were built again from an empty build folder and signed
 that `make signoff` runs, run one by one at `de6beb5` with the release flags, gave SIGNOFF PASS under `--release`
 for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of 190 cells) and
 `signoff/ogd_eco_833.toml` (1.20 ns, ECO of 238 cells), with record 17 of 17 in each, and every own check passed.
-`signoff/pending` is empty. `runs/r17_sha256.txt` lists the hashes of the release's databases, views, tools and
+`runs/signoff.csv` was then renewed with r17's figures. `signoff/pending` is empty, and CI passed in a fresh
+clone of this release's documents. `runs/r17_sha256.txt` lists the hashes of the release's databases, views, tools and
 kit files, so that a rebuild can be compared byte for byte.
 
 Open points, each with its figures in the known limitations of the integration notes:
@@ -28,8 +29,7 @@ Open points, each with its figures in the known limitations of the integration n
 - setup at 1.20 ns is +1.0 ps, 4.9 ps less than its ECO repaired for at global route, and hold at FF at 1.30 ns
   is +5.7 ps, against the 5 ps kept for chip timing;
 - 13 um2 of cell area is left under the 54% utilization limit in the ECO revisions (18 um2 at 1.30 ns);
-- the databases rebuild byte for byte only on a build machine like this release's, and `runs/signoff.csv` holds
-  release 1.1.1's figures, within whose tolerance every figure of r17 lies;
+- the databases rebuild byte for byte only on a build machine like this release's;
 - the drop rests on the committed bump lattice and on the SRAMs' Liberty power;
 - SRAM timing is typical-only, so every slack through an SRAM is an estimate;
 - the LEF abstract's size is the bounding box of the L;
