@@ -1,7 +1,4 @@
-// Measurement probe of run r17, not part of the block or its bench: bound into every lane's control, it prints
-// the idle cycles of a lane between bins at a depth swap, across a subtree start, and inside a depth. It is
-// compiled with the bench of the sign-off command's bench check, with this file added to the sources, and run
-// with +test=workload and +test=subtrees; the run record gives the counts.
+// Idle cycles of each lane at depth swaps and subtree starts (run r17 probe, bound beside the bench)
 
 module r17_lane_costs (
   input logic clk,
