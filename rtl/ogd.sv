@@ -90,8 +90,7 @@ module ogd #(
   logic         header_next;
 
   // A beat takes a slice header's place after a core reset and after each tlast. While CTRL.enable
-  // is 0, ready stays low for such a beat, so the next slice waits at the source. A header taken
-  // before enable fell waits in this register, as the dispatcher takes headers only while enabled.
+  // is 0, ready stays low for such a beat, so the next slice waits at the source.
   assign beat_taken = s_axis_tvalid && bitstream_ready;
   assign header_next = beat_taken ? s_axis_tlast : at_header;
 
@@ -135,6 +134,7 @@ module ogd #(
   logic                    close_request;
   logic                    close_failed;
   logic                    closed;
+  logic                    header_taken;
   logic                    slice_open;
   logic                    discarding;
   logic [LANES-1:0]        busy;
@@ -147,11 +147,11 @@ module ogd #(
   ) u_dispatch (
     .clk             (clk),
     .rst             (core_reset),
-    .enable          (enable),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_last       (beat_last),
     .beat_ready      (beat_ready),
+    .header_taken    (header_taken),
     .cfg_depth       (cfg_depth),
     .cfg_split       (cfg_split),
     .abort           (abort),
@@ -172,6 +172,21 @@ module ogd #(
     .error_lanes     (error_lanes),
     .beat_discarded  (beat_discarded)
   );
+
+  // A slice is in progress from the port taking its header, so count the headers that the input
+  // register holds and the dispatcher has not yet taken (at most its two entries).
+  logic [1:0] headers_inside;
+  logic       slice_in_progress;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      headers_inside <= '0;
+    end else begin
+      headers_inside <= headers_inside + 2'(beat_taken && at_header) - 2'(header_taken);
+    end
+  end
+
+  assign slice_in_progress = slice_open || headers_inside != 2'd0;
 
   // Lanes
   logic [LANES-1:0]        lane_out_valid;
@@ -299,7 +314,7 @@ module ogd #(
     .access_write_data(access_write_data),
     .access_read_data (access_read_data),
     .enable           (enable),
-    .slice_open       (slice_open),
+    .slice_open       (slice_in_progress),
     .discarding       (discarding),
     .lane_busy        (busy),
     .error_causes     (error_causes),

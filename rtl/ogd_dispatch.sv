@@ -9,13 +9,13 @@ module ogd_dispatch #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
-  input  logic                    enable,
 
   // Bitstream beats
   input  logic                    beat_valid,
   input  logic [127:0]            beat_data,
   input  logic                    beat_last,
   output logic                    beat_ready,
+  output logic                    header_taken,
 
   // Lanes
   output logic [4:0]              cfg_depth,
@@ -129,7 +129,7 @@ module ogd_dispatch #(
 
   always_comb begin
     case (state)
-      HEADER: beat_ready = enable && !slice_open;
+      HEADER: beat_ready = !slice_open;
       DEALING: beat_ready = !lane_error_any;
       PAYLOAD: beat_ready = !lane_error_any && (!target_present || target_free);
       default: beat_ready = 1'b1;
@@ -137,6 +137,7 @@ module ogd_dispatch #(
   end
 
   assign take = beat_valid && beat_ready;
+  assign header_taken = take && state == HEADER;
 
   // Stream checks
   logic marker_error;

@@ -1007,6 +1007,35 @@ module ogd_tb;
     nodes_before = nodes_before + slice_nodes(0) * 2 + slice_nodes(slice_total - 1);
     check_counters(slices_since_reset, nodes_before, 1'b1, 0, 1'b1, "counters after enable");
 
+    // Enable cleared after the port took the next slice's header: that slice is in progress and finishes
+    slices_before = slices_closed;
+    beats_before = beats_accepted;
+    expected_slices.push_back(slice_total - 1);
+    expected_slices.push_back(0);
+    send_slice(slice_total - 1);
+    send_slice(0);
+    while (beats_accepted <= beats_before + slice_beat_count[slice_total - 1] && slices_closed == slices_before)
+      step();
+    if (slices_closed != slices_before)
+      fail("first slice closed before the port took the next header");
+    reg_write(ADDR_CTRL, 32'h0);
+    begin
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, data);
+        polls++;
+      end while (data[0] === 1'b1 && polls < 5000);
+    end
+    if (slices_closed != slices_before + 2)
+      fail($sformatf("STATUS %h with CTRL.enable 0 while a slice whose header was taken before the write has not closed",
+                     data));
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_slices(slices_before + 2);
+    check_idle(100, "registers enable after the next header");
+    nodes_before = nodes_before + slice_nodes(0) + slice_nodes(slice_total - 1);
+    check_counters(slices_since_reset, nodes_before, 1'b1, 0, 1'b1, "counters after enable after the next header");
+
     // Busy while the sink stalls
     sink_mode = 2;
     expected_slices.push_back(0);
@@ -1173,8 +1202,13 @@ module ogd_tb;
     // slices stream until CTRL.enable falls, and the reset follows before the acknowledge can cross.
     begin
       longint accepted_before;
+      longint headers_start;
+      int closed_start;
       int quiet;
+      int waited;
       accepted_before = beats_accepted;
+      headers_start = beats_accepted;
+      closed_start = slices_closed;
       for (int i = 0; i < 200; i++) begin
         expected_slices.push_back(EMPTY_SLICE);
         source_queue.push_back(header_beat(1, 0, lanes));
@@ -1185,11 +1219,17 @@ module ogd_tb;
         reg_write(ADDR_CTRL, 32'h0);
         begin
           quiet = 0;
-          while (quiet < QUIET_CYCLES) begin
+          waited = 0;
+          // A header taken before the write took effect starts a slice that runs to its end, so wait for it too.
+          while ((quiet < QUIET_CYCLES || longint'(slices_closed - closed_start) < beats_accepted - headers_start)
+                 && waited < 2000) begin
             accepted_before = beats_accepted;
             step();
+            waited++;
             quiet = beats_accepted == accepted_before ? quiet + 1 : 0;
           end
+          if (longint'(slices_closed - closed_start) < beats_accepted - headers_start)
+            fail("a slice whose header was taken before CTRL.enable fell did not close while it was 0");
           core_reset_assert(0.2 * period_ns);
           source_flush = 1'b1;
           expected_slices.delete();
