@@ -157,16 +157,6 @@ Timing
   at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where r13's repair touched 197, so the
   count alone does not rule a faster grade out.
 
-Function
---------
-
-- A slice header that the input register took before a write of 0 to ``CTRL.enable`` took effect waits there
-  until ``CTRL.enable`` is set again, with the dealing beat behind it when that was taken too, and ``STATUS`` bit 0
-  does not show it. A core reset in that state drops these beats, and the block discards the rest of that slice
-  up to its ``tlast`` as a slice cut by the reset. A host that stops the block at a slice boundary before a core
-  reset must stop the source at that boundary too. The dispatcher takes a header only while ``CTRL.enable`` is 1,
-  so that no slice starts once the port has stopped taking beats.
-
 Power and layout
 ----------------
 

@@ -65,7 +65,7 @@ address   name            access reset          contents
 ``0x04``  ``CTRL``        RW     ``1``          bit 0 ``enable``: while it is 0, no beat is
                                                 taken in the place of a slice header. Bits
                                                 [31:1] read as zero.
-``0x08``  ``STATUS``      RO     ``0``          bit 0 slice in progress, from the dispatcher
+``0x08``  ``STATUS``      RO     ``0``          bit 0 slice in progress, from ``s_axis``
                                                 taking its first beat until its closing beat
                                                 enters the point stream's output register;
                                                 bit 1 ``ERROR`` not zero; bit 2 discarding,
@@ -91,11 +91,9 @@ Where requests meet
 - A write of 1 to an ``ERROR`` bit in the cycle that the decoder sets that bit leaves it set.
 - A read of a counter returns its value in the cycle that the core samples it. An increment in
   that cycle shows in the next read.
-- Clearing ``CTRL.enable`` lets the slice in progress finish. From the cycle that the write takes
-  effect, ``s_axis_tready`` stays low for a beat in a slice header's place, so the next slice
-  waits at the source until ``CTRL.enable`` is set again. A header that the input register took
-  before then waits there, and ``STATUS`` bit 0 does not show it, until ``CTRL.enable`` is set
-  again and the dispatcher takes it.
+- Clearing ``CTRL.enable`` lets every slice whose first beat ``s_axis`` has taken finish. From the
+  cycle that the write takes effect, ``s_axis_tready`` stays low for a beat in a slice header's
+  place, so the next slice waits at the source until ``CTRL.enable`` is set again.
 
 Resets at the ports
 -------------------

@@ -315,12 +315,14 @@ stalls, seeds 1, 2   random pauses of the source and stalls of the sink, with be
                      zero and one of more than 2,048 beats (lane substreams and segments)
 errors               one slice for each stream error, each followed by a slice that must decode exactly, with
                      the ``ERROR`` and ``STATUS`` bits and their clearing (stream errors)
-core_reset           a core reset in mid-slice, during register accesses, and a beat offered in the first cycle
-                     after the release (resets and clocks)
+core_reset           a core reset in mid-slice, during register accesses, right after a write of 0 to
+                     ``CTRL.enable`` once every slice whose header the port took has closed, and a beat offered in
+                     the first cycle after the release (resets and clocks)
 reg_reset            a register port reset in mid-access, and an access in the first cycle after the release
                      (resets and clocks)
 registers            reset values, reads and writes, read-only and unmapped addresses, counters, ``CTRL.enable``
-                     in mid-slice, busy while the sink stalls, and the null beat of an empty slice (the register
+                     in mid-slice and after the port took the next slice's header, with ``STATUS`` bit 0 polled
+                     until it falls, busy while the sink stalls, and the null beat of an empty slice (the register
                      map of the interface page)
 subtrees             the map cleared at each subtree start, aliased words, and neighbors across subtrees at odd
                      and even ``D-S`` (occupancy map)

@@ -24,8 +24,6 @@ kit files, so that a rebuild can be compared byte for byte.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
-- a slice header that the input register took before `CTRL.enable` fell waits there unseen by `STATUS`, and a
-  core reset then drops it;
 - setup at 1.20 ns is +1.0 ps, 4.9 ps less than its ECO repaired for at global route, and hold at FF at 1.30 ns
   is +5.7 ps, against the 5 ps kept for chip timing;
 - 13 um2 of cell area is left under the 54% utilization limit in the ECO revisions (18 um2 at 1.30 ns);
