@@ -1,12 +1,13 @@
 # Port registers against the mean arrival of their clock at each corner. The limit is the specification's port
 # skew, which sign-off measures in the same way.
 
-# Registers reached from a port through at most ten cells, forward from an input or back from an output
-proc port_registers {} {
+# Registers reached from a port whose name matches ports through at most ten cells, forward from an input or back
+# from an output. The default is the functional ports that have a budget.
+proc port_registers {{ports {^(s_axis_|m_axis_|reg_(req|we|addr|wdata|ack|rdata))}}} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
-    if {![regexp {^(s_axis_|m_axis_|reg_(req|we|addr|wdata|ack|rdata))} $name] || [$bterm getNet] eq "NULL"} {
+    if {![regexp $ports $name] || [$bterm getNet] eq "NULL"} {
       continue
     }
     set output [expr {[$bterm getIoType] eq "OUTPUT"}]
@@ -37,10 +38,11 @@ proc port_registers {} {
   return [dict keys $found]
 }
 
-# Clock pins of the port registers, for the extra hold uncertainty that repair gives them
+# Clock pins of the port registers, for the extra hold uncertainty that repair gives them. The registers behind the
+# scan inputs count too: their input delay refers to a register's clock arrival, which moves with extraction.
 proc port_register_clock_pins {} {
   set pins {}
-  foreach name [port_registers] {
+  foreach name [concat [port_registers] [port_registers {^scan_in}]] {
     lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock"]
   }
   if {![llength $pins]} {
