@@ -75,7 +75,7 @@ scan_SETTINGS = SCAN_CELL
 global_place_INPUTS   = $(BUILD_DIR)/6_scan.odb constraints/func.sdc constraints/common.sdc
 global_place_SETTINGS = DONT_USE PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
 
-detail_place_INPUTS   = $(BUILD_DIR)/7_global_place.odb constraints/func.sdc constraints/common.sdc
+detail_place_INPUTS   = $(BUILD_DIR)/7_global_place.odb constraints/func.sdc constraints/common.sdc flow/fanout_tree.tcl
 detail_place_SETTINGS = DONT_USE TIE_HIGH TIE_LOW MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR
 
 # One OpenROAD stage: the script flow/NAME.tcl writes the database DATABASE.odb

@@ -1,5 +1,6 @@
 # Electrical repair and detailed placement of ogd, with the placed timing at the slow corner
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 read_stage 7_global_place
 open_timing slow
@@ -14,6 +15,11 @@ foreach port {scan_en test_mode} {
   set location [list [microns [$bounds xCenter]] [expr {[microns [$bounds yMax]] + 1}]]
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -location $location -buffer_name ${port}_buffer
 }
+# The scan enable drives every scan flop. Repair alone buffered it for fanout and then for slew with large cells,
+# 1,557 buffers of 278 um2 in run r18, so it gets a tree by location first and repair sizes that tree.
+set scan_enable_port [[[ord::get_db_block] findBTerm scan_en] getNet]
+set scan_enable_buffer [[lindex [$scan_enable_port getITerms] 0] getInst]
+build_fanout_tree [[$scan_enable_buffer getFirstOutput] getNet] {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R} 24
 repair_tie_fanout -separation 0 [lindex $::env(TIE_HIGH) 0]/[lindex $::env(TIE_HIGH) 1]
 repair_tie_fanout -separation 0 [lindex $::env(TIE_LOW) 0]/[lindex $::env(TIE_LOW) 1]
 
