@@ -40,7 +40,27 @@ proc physical_only_masters {} {
 }
 
 # Database, DEF, netlist and GDS, the GDS with the kit's cell layouts in place of their abstracts
+# A Verilog module has one namespace for its nets and instances, so a net that shares an instance's name (the scan
+# enable tree names its nets after their buffers) is renamed before the views are written.
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net $name shares an instance's name, and ${name}_net is taken"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+  puts "nets renamed apart from instances: $renamed"
+}
+
 proc write_final_views {folder} {
+  rename_nets_apart
   write_db [file join $folder final.odb]
   write_def [file join $folder final.def]
   write_verilog -remove_cells [physical_only_masters] [file join $folder final.v]
