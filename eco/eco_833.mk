@@ -6,12 +6,11 @@ ECO833_DIR       = $(BUILD_DIR)/eco_833
 ECO833_SDC       = $(ECO833_DIR)/func.sdc
 ECO833_PERIOD_PS = 1200
 
-# Repair, in ps. The 1.25 ns ECO's slack at global route agreed with sign-off's within 0.4 ps in r09 and r11,
-# since only the nets of changed cells are estimated and those are short. The 25 ps margin of that ECO would work
-# on every path that fails at 1.175 ns, whose cells are 4.97% of the frozen ones, over the touch limit. A margin
-# of 5 ps covers ten times the measured disagreement. Hold keeps the 1.25 ns ECO's margin, which left +8.0 ps at
-# FF at sign-off.
-ECO833_SETUP_MARGIN = 5
+# Repair, in ps. The 25 ps margin of the 1.25 ns ECO would work on every path that fails at 1.175 ns, whose cells
+# are 4.97% of the frozen ones, over the touch limit. Detailed routing took 4.9 ps of the slack that this ECO had
+# at global route in r17, so the margin is 10 ps. Hold keeps the 1.25 ns ECO's margin, which left +8.0 ps at FF
+# at sign-off.
+ECO833_SETUP_MARGIN = 10
 ECO833_HOLD_MARGIN  = 8
 
 # The settings that the ECO scripts read, for a recipe of this ECO
