@@ -24,7 +24,7 @@ $(eval $(call eco_sdc_rule,$(ECO833_DIR),ECO833_PERIOD_PS))
 eco_833_sdc: $(ECO833_SDC)
 
 eco_833_repair_INPUTS   = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(ECO833_SDC) constraints/common.sdc flow/port_skew.tcl
-eco_833_repair_SCRIPTS  = eco/round.tcl eco/repair_833.tcl
+eco_833_repair_SCRIPTS  = eco/round.tcl eco/reroute_833.txt eco/repair_833.tcl
 eco_833_repair_SETTINGS = DONT_USE FILL_CELLS TAP_CELL ECO833_PERIOD_PS ECO833_SETUP_MARGIN ECO833_HOLD_MARGIN \
 	SRAM_HOLD_UNCERTAINTY PORT_HOLD_UNCERTAINTY ECO_TOUCH_MAX_PCT ECO_SLVT_MAX_PCT ROUTING_ADJUSTMENT DIE_SIZE NOTCH_SIZE \
 	CORE_MARGIN UTILIZATION_MAX MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER PLATFORM_DIR

@@ -54,6 +54,26 @@ place_changed_cells $start
 set rewired [reroute_changed_nets $start $start_nets]
 puts "nets routed again: [llength $rewired]"
 
+# Detailed routing stopped in r20 (DRT-1231) on a pin of a net that this ECO had not touched: an optimization pass
+# ripped the net up, and the router had planned no access point for that pin. The nets listed in
+# eco/reroute_833.txt lose their wires here too, so that the router plans their pins before it routes them from
+# their guides.
+set listing [open [file join [file dirname [info script]] reroute_833.txt]]
+foreach line [split [read $listing] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string index $name 0] eq "#"} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
+    puts "eco repair: FAIL: $name is not a routed net with guides"
+    exit 1
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts "wires removed from $name"
+}
+close $listing
+
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion.rpt]
 report_slack "at global route, flow extraction on the nets left alone"
 puts "minutes: [expr {([clock seconds] - $started) / 60}] to route globally"
