@@ -72,8 +72,8 @@ decode loops. The corner has the smallest drop of the block, 0.28% on VDD and 0.
 2.7 um bin of the core holds 0.67 (in lane 2's bin decoder), so no lane is crowded. A next layout that must hold
 more logic should guide the lanes' decoders into the corner before it raises the density. The placement figures
 come from ``runs/r14_empty_corner.tcl`` on the placed database, and the run record gives the rest. On the placed
-layout of release 1.2 (r17) the same script finds 2,646 um2 empty within a 62.1 x 67.5 um box at the core's
-corner, with 10 um2 of cells; the other figures of this section are r14's and were not measured again.
+layout of release 1.3 (r20) the same script finds 2,573 um2 empty within a 64.8 x 54.0 um box at the core's
+corner, with 9.1 um2 of cells; the other figures of this section are r14's and were not measured again.
 
 Every interface between a lane and the dispatcher or the merge is registered at both ends. A crossing of up to
 200 um then carries only wire and repeaters, about 250 ps at the slow corner.

@@ -147,11 +147,12 @@ Known limitations
 Timing
 ------
 
-- Setup at 1.20 ns is +1.0 ps at SS. The 1.20 ns ECO repaired to its 5 ps margin (+5.9 ps at global route), and
-  detailed routing took 4.9 ps of it; the flow's own extraction of the routed layout read +1.0 ps. The worst path
-  is the bin decode loop of lane 0, from ``u_ctrl.offer_bin[1]`` into ``u_decoder.candidate_ranges[49]``.
-- Hold at FF is +5.7 ps at 1.30 ns, 0.7 ps over the 5 ps kept for the chip's flat timing. The worst hold path
-  runs from ``lane[3].u_lane.point_data[41]`` into ``lane[3].u_lane.queue[239]``, in both modes.
+- Setup at 1.20 ns is +9.3 ps at SS. The 1.20 ns ECO repaired to its 10 ps margin (+10.4 ps at global route),
+  and detailed routing took 1.1 ps of it. The worst path is the bin decode loop of lane 1, from
+  ``u_ctrl.offer_bin[0]`` into ``u_decoder.candidate_ranges[10]``.
+- Hold at FF is +6.5 ps at 1.30 ns, 1.5 ps over the 5 ps kept for the chip's flat timing. The worst hold path
+  runs from ``lane[0].u_lane.u_decoder.context_state[590]`` into ``context_state[198]`` of the same decoder, in
+  both modes.
 - Every slack through an SRAM rests on its typical-only timing view and is an estimate.
 - No grade faster than 1.20 ns was tried. ``make eco_room`` counts every cell on a failing path: 4.97% of the cells
   at 1.175 ns, over the 4% touch limit. At 1.20 ns it counted 2,231 cells where r13's repair touched 197, so the
@@ -163,9 +164,6 @@ Power and layout
 - The drop analysis rests on the bump lattice in ``signoff/ogd_bumps.toml`` (1.61% on VSS at 1.20 ns, and 1.56%
   with the lattice at a 20 um phase) and on the SRAM power that its Liberty states. Other feed points need a new
   analysis.
-- The routed utilization is 54.0% of the L core against 54%: 20,429 um2 at 1.30 ns and 20,434 um2 in both ECO
-  revisions, against 20,447 um2, so more hold or repair buffers have 18 um2 of room at 1.30 ns and 13 um2 in the
-  ECO revisions.
 - The LEF abstract's size is the bounding box, since the kit's technology LEF has no overlap layer. Only its
   obstructions follow the L.
 - The logic regions of the floorplan are not fenced, and global placement leaves about 2,600 um2 at the southwest
@@ -173,13 +171,13 @@ Power and layout
   this layout.
 - The databases of a release rebuild byte for byte only on a build machine like the one that made them: with
   every committed input equal, release 1.1.2's machine routed the 1.30 ns layout differently from release
-  1.1.1's (runs/r15). Which part of the machines differs is not known. ``runs/r17_sha256.txt`` lists the hashes
+  1.1.1's (runs/r15). Which part of the machines differs is not known. ``runs/r20_sha256.txt`` lists the hashes
   of this release's databases, views, tools and kit files, against which a rebuild can be compared.
 
 Netlist and verification
 ------------------------
 
-- The netlist has 70,471 logic cells against the plan's 50,000, with four lanes kept for the throughput goal. The
+- The netlist has 70,607 logic cells against the plan's 50,000, with four lanes kept for the throughput goal. The
   trial netlist's rule of the cell count nearest 50,000 would pick three lanes (63,621 cells against 82,264 for
   four), but three lanes decode at most 375 nodes per 1,000 cycles, below the throughput goal of 450 (runs/r01).
 - Two control mutants survive, and no stream can catch them (the verification section of the specification,
@@ -188,7 +186,8 @@ Netlist and verification
   command's own proof of the mutant stays undecided. Mutant 98 changes only the order in which waiting lanes are
   served after a reset, an order that the specification leaves free.
 - The netlist keeps 10 contexts a lane (280 flops in all, with their load enables) that are never selected, those
-  of bin 0 with ``prior`` set. Release 1.2 changed the RTL only at the input port, so they stay.
+  of bin 0 with ``prior`` set. Releases 1.2 and 1.3 changed the RTL only at the input port and in the
+  dispatcher's header step, so they stay.
 - The lane control's 24-cycle assertion can fire from a random state before the first reset in RTL simulation.
   Gate-level runs do not carry it.
 - The Liberty models cover the functional mode only. Shift is timed by the standalone SDC of the shift mode.
@@ -201,11 +200,25 @@ Netlist and verification
   signed-off 1.30 ns build, so they stay.
 - ``eco/repair.tcl`` and ``eco/repair_833.tcl`` repeat their first 18 lines (sourced scripts, folders, the
   start listing). Each script keys its revision's signed-off repair stage, so they stay.
+- ``beat_taken`` in ``rtl/ogd.sv`` repeats the bitstream input register's own ``accept``. The RTL of this
+  release is signed off with it, so it stays until the RTL changes again.
+- The 1.20 ns ECO removes the wires of the nets listed in ``eco/reroute_833.txt`` before detailed routing, so that
+  the router plans their pins: in r20 it stopped (DRT-1231) on a pin of such a net, which the ECO had not touched
+  but an optimization pass ripped up. The list names a net of this layout; a new layout may need other names.
+- ``flow/fanout_tree.tcl`` names each net of the scan enable tree after its buffer, which a Verilog netlist does
+  not allow. The finish stage renames those nets (``rename_nets_apart`` in ``flow/final.tcl``), so the final
+  views are legal, but the databases from detailed placement to detailed routing keep the shared names. Naming
+  them apart in the tree script changes the detailed placement stage, so it waits for the next build from there.
+- The three-lane configuration has no committed cases and was run only in part: with cases from the model set to
+  three lanes, a three-lane build of release 1.3's RTL passed the ``registers``, ``core_reset``, ``workload``,
+  ``reg_reset``, ``stalls``, ``small``, ``mixed``, ``subtrees``, ``full_level``, ``deep`` and ``dense`` runs
+  (runs/r18). The model writes no three-lane ``errors`` or ``unequal`` case, and the testbench's ``core_reset``
+  run sends four-lane empty slices, which a three-lane build takes as header errors.
 
 Building
 ========
 
-RTL freeze is at commit ``de6beb5``, the last commit that changed the RTL. The outline (a 218.7 um box
+RTL freeze is at commit ``85e77af``, the last commit that changed the RTL. The outline (a 218.7 um box
 with a 95 um notch, derived in the floorplan page) is a locked goal.
 
 ================ ================================================================================================

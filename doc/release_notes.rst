@@ -2,6 +2,84 @@
 Diopside-OGD release notes
 ==========================
 
+Release 1.3
+===========
+
+Release 1.3 mends ``CTRL.enable`` for a slice whose header the port took before the write of 0 took effect. Such
+a header waited in the input register, since the dispatcher took headers only while the enable was 1, and
+``STATUS`` bit 0 did not show it, so a host that saw the block idle could lose that slice to a core reset. Now
+every slice whose first beat ``s_axis`` has taken runs to its end, and ``STATUS`` bit 0 is 1 from that beat until
+the slice's closing beat enters the point stream's output register. The RTL changed, so all three revisions were
+built again and signed off under the same limits.
+
+What changed
+------------
+
+- RTL (``85e77af``): the dispatcher takes a header whenever no slice is open, whatever ``CTRL.enable`` says, since
+  the port alone holds back the next slice while the enable is 0. A 2-bit count in ``rtl/ogd.sv`` holds the
+  headers that the input register has taken and the dispatcher has not (at most its two entries), and ``STATUS``
+  bit 0 is the open slice or a nonzero count. Bit 0 therefore also stays 1 between a slice's close and the
+  dispatcher taking the next header, where it fell for a cycle before. ``s_axis_tready`` still comes from a flop,
+  and the throughput is unchanged (484 nodes per 1,000 cycles).
+- The testbench clears the enable in its ``registers`` run once the port has taken the next slice's header, polls
+  ``STATUS`` until bit 0 falls and requires that slice to have closed; its ``core_reset`` run waits for every
+  slice whose header was taken before it resets the core. Release 1.2's RTL fails both runs, in four and in three
+  lanes; this release passes all 16 bench items.
+- Flow (``082db74``): the 16 registers behind the scan inputs get the port registers' extra hold uncertainty while
+  repairing, since their input delay refers to a register's clock arrival, which sign-off's extraction put
+  6.5 ps earlier than the flow's. Without it the first build of this release missed hold at FF by 5.3 ps from
+  ``scan_in[11]`` (run r18).
+- Flow (``0dacaa3``): the scan enable gets a buffer tree by location before electrical repair
+  (``flow/fanout_tree.tcl``: groups of 24 loads, one buffer at each group's centre, level by level). Repair alone
+  had spent 1,557 buffers and 278 um2 on its 14,022 loads, and the first build came out 2 um2 over the 54%
+  utilization of the L core (run r18). In r20 the tree and what repair added to it are 625 buffers of 57.5 um2,
+  and the routed layout has 215 um2 of room under the limit.
+- ``flow/final.tcl`` (``b103b69``) renames a net that shares an instance's name before the final views are
+  written, since the scan enable tree names its nets after their buffers and a Verilog netlist does not allow that.
+- 1.20 ns ECO (``b6e8b64``, ``de547a2``): the repair works to a 10 ps setup margin, up from 5, since detailed
+  routing took 4.9 ps of the slack at global route in release 1.2. It also removes the wires of the nets that
+  ``eco/reroute_833.txt`` lists, so that detailed routing plans their pins: r20's first 1.20 ns route stopped on a
+  pin of an untouched net that an optimization pass had ripped up (DRT-1231).
+- Interface page: the ``STATUS`` row and "Where requests meet" say that every slice whose first beat ``s_axis``
+  has taken finishes after the enable falls. The integration notes no longer list a header that waits unseen.
+- The 1.25 ns ECO script ran unchanged on the new layout. No ECO script or patch became obsolete.
+
+Release run
+-----------
+
+The first build of release 1.3 (r18), from an empty build folder at ``85e77af``, failed: sign-off found a hold
+miss of 5.3 ps at FF from ``scan_in[11]``, and the routed layout was 2 um2 over the 54% utilization of the L core.
+The fixes above followed, and the release build r20 ran in a fresh clone. It took r18's stages up to global
+placement, which the fixes leave as they were and which a build of ``0dacaa3`` from an empty build folder matched
+byte for byte, and built every later stage again. Each target that ``make signoff`` runs after the flow was then
+run on its own with ``NUM_THREADS=8``, ``SIGNOFF_OUT=build/signoff/release_1_3`` and ``--release`` for each
+sign-off run, the light ones beside the routes where memory allowed::
+
+    SIGNOFF PASS ogd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS ogd_eco_833: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Record passed 17 of 17 in each, against ``runs/signoff.csv`` (release 1.2's figures), and every own check passed
+on all three revisions (run r20). CI (``bash .ci/run`` with HOME set to a new, empty folder) passed in a fresh
+clone of ``de547a2``, the last commit before the release documents, in 13 min 0 s, with a placed DEF equal to the
+release build's. The figures, against release 1.2's:
+
+=================================== ======================= ======================= =======================
+figure (release 1.2 in brackets)    1.30 ns                 1.25 ns                 1.20 ns
+=================================== ======================= ======================= =======================
+setup at SS                         +45.9 ps (+43.9)        +25.6 ps (+28.4)        +9.3 ps (+1.0)
+hold at FF                          +6.5 ps (+5.7)          +8.0 ps (+7.5)          +8.0 ps (+7.5)
+cells touched by the ECO            .                       99 (190)                199 (238)
+SLVT cells                          116 (42)                176 (128)               266 (171)
+drop VDD, VSS, committed bumps      1.24%, 1.55% (equal)    1.25%, 1.58% (equal)    1.28%, 1.61% (equal)
+drop VDD, VSS, 20 um phase          1.36%, 1.51% (equal)    1.38%, 1.53% (equal)    1.40%, 1.56% (equal)
+routed utilization                  53.4% (54.0%)           53.4% (54.0%)           53.4% (54.0%)
+power at TT                         89.9 mW (89.6)          92.0 mW (91.6)          94.2 mW (93.9)
+logic cells, placed cells           70,607, 82,734          70,607, 82,766          70,607, 82,766
+                                    (70,471, 83,357)        (70,471, 83,427)        (70,471, 83,427)
+four-state reset check              pass                    same RTL                same RTL
+=================================== ======================= ======================= =======================
+
 Release 1.2
 ===========
 

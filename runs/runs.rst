@@ -32,6 +32,11 @@ r16   713075d  ECO, SIGNOFF PASS    +0.003    0      +0.008  0         0      11
 r17   de6beb5  GDS, SIGNOFF PASS    +0.044    0      +0.006  0         0      11,892       release 1.2
 r17   de6beb5  ECO, SIGNOFF PASS    +0.028    0      +0.007  0         0      11,897       release 1.2
 r17   de6beb5  ECO, SIGNOFF PASS    +0.001    0      +0.008  0         0      11,897       release 1.2
+r18   85e77af  GDS, SIGNOFF FAIL    +0.045    0      -0.005  0         0      11,912       release 1.3, failed
+r19   082db74  global route, stop   +0.017    0      +0.009  0         .      .            hold mend alone
+r20   b103b69  GDS, SIGNOFF PASS    +0.046    0      +0.007  0         0      11,695       release 1.3
+r20   b103b69  ECO, SIGNOFF PASS    +0.026    0      +0.008  0         0      11,697       release 1.3
+r20   de547a2  ECO, SIGNOFF PASS    +0.009    0      +0.008  0         0      11,697       release 1.3
 ===== ======== ==================== ========= ====== ======= ========= ====== ============ ===============
 
 The area of r01 includes the SRAMs (8,256 um2). The areas of r03 and r04 are the standard-cell area alone. The
@@ -50,3 +55,10 @@ was built in r16.
 
 The three r17 rows are the 1.30, 1.25 and 1.20 ns revisions of release 1.2, built from an empty build folder at
 the RTL commit ``de6beb5``.
+
+r18 built release 1.3's RTL (``85e77af``) from an empty build folder and failed sign-off on hold and the own check
+on utilization. r19 ran r18's stages again from the clock tree with the hold mend alone; its figures are those of
+the flow at global routing, where it was stopped. The three r20 rows are the 1.30, 1.25 and 1.20 ns revisions of
+release 1.3; r20 took r18's stages up to global placement, which a build from an empty build folder matched byte
+for byte, and its 1.20 ns ECO ran with the setup margin of ``b6e8b64`` and the
+list of ``de547a2``.
