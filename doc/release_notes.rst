@@ -62,7 +62,9 @@ sign-off run, the light ones beside the routes where memory allowed::
 Record passed 17 of 17 in each, against ``runs/signoff.csv`` (release 1.2's figures), and every own check passed
 on all three revisions (run r20). CI (``bash .ci/run`` with HOME set to a new, empty folder) passed in a fresh
 clone of ``de547a2``, the last commit before the release documents, in 13 min 0 s, with a placed DEF equal to the
-release build's. The figures, against release 1.2's:
+release build's. ``runs/signoff.csv`` was then renewed from the same databases by one run of each revision with
+``--record`` and ``--only bench,size,placement,routing,power,slack,constrained,exceptions``. The figures, against
+release 1.2's:
 
 =================================== ======================= ======================= =======================
 figure (release 1.2 in brackets)    1.30 ns                 1.25 ns                 1.20 ns

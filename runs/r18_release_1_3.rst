@@ -75,9 +75,9 @@ with no slew, capacitance or fanout miss.
 r19: the hold mend alone
 ========================
 
-r19 ran r18's stages again from the clock tree with ``082db74``. Repair added 5 more hold buffers at the tree (4,430)
-and its global route read the same slacks as r18's (setup +16.5 ps, hold +9.2 ps), so its area would stay over the
-target. It was stopped at the start of detailed routing.
+r19 ran r18's stages again from the clock tree with ``082db74``. Repair added 5 more hold buffers at the tree
+(4,430), and its global route read the same slacks as r18's (setup +16.5 ps, hold +9.2 ps). Its area would
+therefore have stayed over the target, so it was stopped at the start of detailed routing.
 
 r20: the release build
 ======================
@@ -201,4 +201,6 @@ CI and the record
 
 ``bash .ci/run``, with HOME set to a new, empty folder and a new, empty build folder, passed in a fresh clone of
 ``de547a2``, the last commit before this release's documents, in 13 min 0 s. Its placed DEF is equal byte for
-byte to the release build's.
+byte to the release build's. After the release runs, ``runs/signoff.csv`` was renewed from the same databases by
+one run of each revision with ``--record`` and
+``--only bench,size,placement,routing,power,slack,constrained,exceptions`` (11 to 12 minutes each, one after the other). Its figures equal those of the release runs.

@@ -11,20 +11,20 @@ same netlist at 800 MHz (1.25 ns) and 833 MHz (1.20 ns).
 
 ## Status
 
-**Release 1.3** (tag `v1.3`, on the commit that holds this release's documents). From RTL commit `85e77af` on,
-every slice whose first beat `s_axis` has taken runs to its end after `CTRL.enable` falls, and `STATUS` bit 0 is
-1 from that beat until the slice's closing beat enters the point stream's output register; before it, a header
-that the input register took before the write waited there unseen. The flow gives the scan enable a buffer tree
-by location (`0dacaa3`) and the registers behind the scan inputs more hold uncertainty in repair (`082db74`), and
-the 1.20 ns ECO repairs to a 10 ps setup margin (`b6e8b64`) and routes one listed net afresh (`de547a2`). All three revisions were built again and signed off
-in run r20: every target that `make signoff` runs after the flow, run one by one with the release flags, gave
-SIGNOFF PASS under `--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml` (1.25 ns, ECO of
-99 cells) and `signoff/ogd_eco_833.toml` (1.20 ns, ECO of 199 cells), with record 17 of 17 in each, and
-every own check passed. r20 took the stages up to global placement from r18, a build of `85e77af` from an empty
-build folder, and a second build of them from an empty folder matched them byte for byte. CI passed in a fresh clone of `de547a2`,
-the last commit before the release documents.
-`signoff/pending` is empty. `runs/r20_sha256.txt` lists the hashes of the release's databases, views, tools and
-kit files, so that a rebuild can be compared byte for byte.
+**Release 1.3** (tag `v1.3`, on the commit that holds this release's documents). From RTL commit `85e77af` on, every
+slice whose first beat `s_axis` has taken runs to its end after `CTRL.enable` falls, and `STATUS` bit 0 is 1 from
+that beat until the slice's closing beat enters the point stream's output register; before it, a header that the
+input register took before the write waited there unseen. The flow gives the scan enable a buffer tree by location
+(`0dacaa3`) and the registers behind the scan inputs more hold uncertainty in repair (`082db74`), and the 1.20 ns
+ECO repairs to a 10 ps setup margin (`b6e8b64`) and routes one listed net afresh (`de547a2`). All three revisions
+were built again and signed off in run r20: every target that `make signoff` runs after the flow, run one by one
+with the release flags, gave SIGNOFF PASS under `--release` for `signoff/ogd.toml` (1.30 ns), `signoff/ogd_eco.toml`
+(1.25 ns, ECO of 99 cells) and `signoff/ogd_eco_833.toml` (1.20 ns, ECO of 199 cells), with record 17 of 17 in each,
+and every own check passed. r20 took the stages up to global placement from r18, a build of `85e77af` from an empty
+build folder, and a second build of them from an empty folder matched them byte for byte. CI passed in a fresh clone
+of `de547a2`, the last commit before the release documents, and `runs/signoff.csv` was then renewed with r20's
+figures. `signoff/pending` is empty. `runs/r20_sha256.txt` lists the hashes of the release's databases, views, tools
+and kit files, so that a rebuild can be compared byte for byte.
 
 Open points, each with its figures in the known limitations of the integration notes:
 
